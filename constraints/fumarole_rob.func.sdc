@@ -83,16 +83,16 @@ set_output_delay {*}$axi -min 0    $axi_outputs
 # Scan chains, south edge
 # ----------------------------------------------------------------------------
 
-# Chains 26 and 27 hold aclk registers and the rest clk registers. The ports
+# Chains 27 and 28 hold aclk registers and the rest clk registers. The ports
 # are idle in functional mode and get half the core period.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 26} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
   lappend core_scan_in  "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set axi_scan_in  {scan_in[26] scan_in[27]}
-set axi_scan_out {scan_out[26] scan_out[27]}
+set axi_scan_in  {scan_in[27] scan_in[28]}
+set axi_scan_out {scan_out[27] scan_out[28]}
 
 set_input_delay  {*}$core -max 500 [get_ports $core_scan_in]
 set_input_delay  {*}$core -min 0   [get_ports $core_scan_in]

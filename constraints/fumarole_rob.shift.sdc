@@ -37,16 +37,16 @@ set axi  [at_mean_arrival aclk]
 # ----------------------------------------------------------------------------
 
 # The tester drives and strobes every port at 4 ns. AXI4-Lite, aresetn and
-# chains 26 and 27 belong to aclk, the rest to clk.
-set axi_inputs  [get_ports {aresetn axi_awvalid axi_awaddr axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_rready scan_in[26] scan_in[27]}]
-set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp scan_out[26] scan_out[27]}]
+# chains 27 and 28 belong to aclk, the rest to clk.
+set axi_inputs  [get_ports {aresetn axi_awvalid axi_awaddr axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_rready scan_in[27] scan_in[28]}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp scan_out[27] scan_out[28]}]
 set core_inputs {}
-for {set chain 0} {$chain < 26} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
   lappend core_inputs "scan_in\[$chain\]"
 }
 set core_inputs  [get_ports [concat $core_inputs rst_n disp_valid disp_payload wb_*]]
 set core_outputs {}
-for {set chain 0} {$chain < 26} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
   lappend core_outputs "scan_out\[$chain\]"
 }
 set core_outputs [get_ports [concat $core_outputs disp_ready disp_index ret_* fl_* redir_*]]

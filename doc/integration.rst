@@ -52,7 +52,7 @@ inside the block. Each may be asserted alone; section 5 of
 4 Test
 ======
 
-Scan has 28 chains of at most 400 flops, each inside one level and one
+Scan has 29 chains of at most 400 flops, each inside one level and one
 clock domain. ``spec.rst`` section 6.3 gives the bit of ``scan_in`` and
 ``scan_out`` that serves each chain. The chains are stitched from the
 placement, so their order is written to ``build/pnr/LEVEL/scan_chains.txt``

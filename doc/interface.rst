@@ -50,8 +50,8 @@ aresetn        in     1      AXI4-Lite reset, active low, asynchronous
                              assertion
 scan_en        in     1      scan shift enable; 0 in functional mode
 scan_mode      in     1      scan test mode; 0 in functional mode
-scan_in        in     28     scan chain inputs
-scan_out       out    28     scan chain outputs
+scan_in        in     29     scan chain inputs
+scan_out       out    29     scan chain outputs
 =============  =====  =====  ===============================================
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. Scan

@@ -210,8 +210,8 @@ clk               in    1             core clock
 rst_n             in    1             synchronized core reset, synchronous
 scan_en           in    1             scan shift enable
 scan_mode         in    1             scan test mode
-scan_in           in    4             scan chain inputs
-scan_out          out   4             scan chain outputs
+scan_in           in    5             scan chain inputs
+scan_out          out   5             scan chain outputs
 head_row          out   8x6   C2      per bank: row of its oldest entry
 head_triple       in    8x3   C2      per bank: loop triple
 head_parity_err   in    8     C2      per bank: status parity error
@@ -288,13 +288,30 @@ the top's ``scan_in`` and ``scan_out`` that serve them.
 Level         Chains  Top scan bits    Clock
 ============  ======  ===============  =====================================
 u_bank0..3    4 each  4p+3 to 4p       clk
-u_commit      4       19 to 16         clk
-top           6       25 to 20         clk
-top           2       27 to 26         aclk
+u_commit      5       20 to 16         clk
+top           6       26 to 21         clk
+top           2       28 to 27         aclk
 ============  ======  ===============  =====================================
 
 In shift mode both clock ports carry a 100 MHz scan clock, and
 ``scan_en`` and ``scan_mode`` are 1.
+
+The chain count of every level is frozen with revision A's pins, so it is
+set for revision B's flops as well. The table below counts the scan flops of
+both revisions. Revision A's counts are those of synthesis at the RTL
+freeze. Revision B's count for ``rob_commit`` includes the spare stage
+(section 11.3), which is built only if the word parity check does not fit
+in C3. Four chains would then hold 422 flops each, so ``rob_commit`` has
+five.
+
+============  ========  ===================================  ========  ======  =============
+Level         A flops   Added in revision B                  B flops   Chains  Longest, B
+============  ========  ===================================  ========  ======  =============
+rob_bank      1,164     128 status parity                    1,292     4       323
+rob_commit    1,337     336 spare stage, 16 check and stop   1,689     5       338
+top, clk      922       128 capture registers                1,050     6       175
+top, aclk     72        none                                 72        2       36
+============  ========  ===================================  ========  ======  =============
 
 7 Timing budgets
 ================
@@ -666,6 +683,91 @@ Level           Die (um)             Core (um)            A          B (est.)
 top             301.104 x 150.552    299.916 x 149.040    --         --
 ==============  ===================  ===================  =========  =========
 
-The scan chains keep their count: with revision B's 128 flops a bank
-partition holds 1,280 scan flops in four chains of 320, under the limit of
-400.
+The scan chains keep their count in revision B, with room for its flops at
+every level (section 6.3).
+
+11 Revision B
+=============
+
+Revision B adds a machine check at retire. It is built from revision A's
+RTL by a patch, in revision A's outlines, partition placement and pins. The
+rules below bind that patch and its tests.
+
+11.1 Word parity
+----------------
+
+Allocation writes the two spare bits of every word. Bit 62 makes bits 30:0
+and 62 even, and bit 63 makes bits 61:31 and 63 even. ``rob_commit`` checks
+both on each rotated read word in C3. A failing slot and every younger slot
+of its group do not retire, and the older slots do. No retire output and no
+map update leaves for the failing slot, the next group is squashed, and the
+buffer flushes with cause 6'h30 and the failing entry's index.
+
+11.2 Status parity
+------------------
+
+Each entry has one status parity flop. It covers the entry's nine status
+flops, the eight writeback bits and the serializing copy, at even parity.
+
+=============  =============================================================
+Event          Parity flop written with
+=============  =============================================================
+allocation     the serializing flag, as the eight status bits are cleared
+writeback      old parity XOR old status bits XOR new status bits
+=============  =============================================================
+
+A writeback therefore keeps an error that was already present. Parity is
+never generated from the stored flag or the stored bits alone: an upset of
+the serializing copy before completion would otherwise be covered by fresh
+parity at the writeback, and the entry would retire in the middle of a
+group with no machine check.
+
+Each entry's check is the XOR of its nine status flops and its parity flop,
+formed from its own flops in parallel with the row decode. An error forces
+the entry's loop triple to redirect and not retirable, so that the loop
+gains no gate after the select. The entry stops its group and, in slot 0,
+flushes with cause 6'h31. ``head_parity_err`` tells ``rob_commit`` which
+cause to use.
+
+11.3 Machine-check stop and spare stage
+---------------------------------------
+
+A word parity error is found one stage after its group was decided. The
+check of eight 64-bit words, the cut of the group and the squash of the
+next group are estimated at about 800 ps of C3. If they do not fit, the
+check moves to the spare stage, a register of 42 bits for each slot (valid,
+index, destination and its valid bit, new and previous register, store and
+class) between the rotation and the outputs. Two groups are then squashed
+and a completion at the head retires five cycles after it arrives, which is
+the requirement's limit.
+
+11.4 Capture registers
+----------------------
+
+The registers at 0x020 to 0x02C (``interface.rst`` section 6) record the
+first machine check: its kind, slot, bank, index and PC offset, and a count
+of all machine checks since reset. They are held in the core domain and
+take at most 128 flops, which the top's chains have room for (section 6.3).
+
+11.5 Test plan
+--------------
+
+The table below lists the tests that revision B adds. Errors are injected
+by the testbench, which inverts one status flop or one word bit of the
+memory model at a chosen cycle.
+
+===============================================  ===========================================
+Injection                                        Expected
+===============================================  ===========================================
+serializing copy inverted before completion,     machine check 6'h31 when the entry reaches
+then the entry's writeback                       slot 0; it never retires
+one status bit inverted before completion,       as above
+then the writeback
+one status bit inverted after completion         as above
+word bit inverted, each slot 0 to 7 of a full    older slots retire, the slot and younger do
+group, each of the two parity halves             not, next group squashed, flush 6'h30
+status and word errors in one group              the older slot's error is reported
+errors while capture registers hold an event     first event kept, count still increments
+sustained workload with no error                 throughput and latency figures as in
+                                                 revision A, no machine check
+===============================================  ===========================================

@@ -34,7 +34,7 @@ package rob_pkg;
 
   // Scan chains per level
   localparam int BANK_CHAINS      = 4;
-  localparam int COMMIT_CHAINS    = 4;
+  localparam int COMMIT_CHAINS    = 5;
   localparam int TOP_CLK_CHAINS   = 6;
   localparam int TOP_ACLK_CHAINS  = 2;
   localparam int TOP_CHAINS       = TOP_CLK_CHAINS + TOP_ACLK_CHAINS;

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 # after placement repair. Chains per clock port of each level.
 set targets {
   rob_bank     {utilization 0.51 chains {clk 4}        signal_top M6 supply_pins M6}
-  rob_commit   {utilization 0.49 chains {clk 4}        signal_top M6 supply_pins M6}
+  rob_commit   {utilization 0.49 chains {clk 5}        signal_top M6 supply_pins M6}
   fumarole_rob {utilization {}   chains {clk 6 aclk 2} signal_top M7 supply_pins M9}
 }
 set utilization_tolerance 0.01

@@ -199,4 +199,4 @@ proc place_level_pins {} {
 }
 
 # Scan chains of the top's own flops
-set scan_plan {clk {chains 6 first 20} aclk {chains 2 first 26}}
+set scan_plan {clk {chains 6 first 21} aclk {chains 2 first 27}}

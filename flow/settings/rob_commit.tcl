@@ -108,13 +108,15 @@ proc place_level_pins {} {
   place_alternating_row $north {M3 M5} north 0.5 [expr {$width - 0.5}]
 
   # Clock, reset, scan and retire count
-  set control [concat clk rst_n scan_en scan_mode]
-  place_pin_row $control M5 south [expr {$width / 2 - 0.72}] [expr {$width / 2 + 0.72}] 0.48
+  # The middle chain's scan pins take the centre of the edge, so clock and
+  # reset sit west of them and the scan controls east.
   place_scan_pins M5 south $width
+  place_pin_row {clk rst_n} M5 south [expr {$width / 2 - 1.2}] [expr {$width / 2 - 0.72}] 0.48
+  place_pin_row {scan_en scan_mode} M5 south [expr {$width / 2 + 0.72}] [expr {$width / 2 + 1.2}] 0.48
   set count [port_bits retired_count*]
   place_alternating_row [lrange $count 0 15]  {M3 M5} south 0.5 [expr {$width / 2 - 1.5}]
   place_alternating_row [lrange $count 16 31] {M3 M5} south [expr {$width / 2 + 1.5}] [expr {$width - 0.5}]
 }
 
 # Scan chains per clock port, with their first scan_in and scan_out bit
-set scan_plan {clk {chains 4 first 0}}
+set scan_plan {clk {chains 5 first 0}}
