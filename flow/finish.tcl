@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set corners {slow typical fast}
 load_corners $corners
-read_db $results/4_route.odb
+read_db $results/4_eco.odb
 read_built_sdc
 set_design_rules
 set report_dir $results/reports

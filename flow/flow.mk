@@ -103,15 +103,17 @@ endef
 
 define pnr_late
 
-.PHONY: cts-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
 
 cts-$(1): $(PNR_DIR)/$(1)/3_cts.odb
 route-$(1): $(PNR_DIR)/$(1)/4_route.odb
+eco-$(1): $(PNR_DIR)/$(1)/4_eco.odb
 final-$(1): $(PNR_DIR)/$(1)/5_final.gds
 
 $(call pnr_stage,$(1),3_cts,2_place,cts.tcl)
 $(call pnr_stage,$(1),4_route,3_cts,route.tcl)
-$(call pnr_stage,$(1),5_final,4_route,finish.tcl)
+$(call pnr_stage,$(1),4_eco,4_route,eco.tcl)
+$(call pnr_stage,$(1),5_final,4_eco,finish.tcl)
 
 $(PNR_DIR)/$(1)/5_final.v $(PNR_DIR)/$(1)/5_final.spef: $(PNR_DIR)/$(1)/5_final.odb
 

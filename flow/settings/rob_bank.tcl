@@ -46,6 +46,16 @@ set route_setup_limit   20
 set route_hold_limit    5
 set route_time_limit    2400
 
+# ECO on the routed database
+# Hold ends under the aim at either corner get one buffer each, in up to
+# three rounds, if their setup slack can carry it. Sign-off's extraction
+# agrees with the flow's to a fraction of a picosecond, so a small aim
+# covers the rounding.
+set eco_hold_margin     2
+set eco_hold_buffer     BUFx2_ASAP7_75t_R
+set eco_setup_reserve   40
+set eco_rounds          3
+
 # Power grid
 set grid_kind         partition
 set pdn_pin_layers    M6
