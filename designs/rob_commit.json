@@ -50,7 +50,9 @@
       "+test=events",
       "+test=collide",
       "+test=axi",
-      "+test=entries"
+      "+test=entries",
+      "+test=flush_busy",
+      "+test=map_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -11,7 +11,8 @@ and were given only the requirements and the plan. Each finding below comes
 with the concrete case that fails, and each was fixed in the plan before the
 specification was written. Finding R12 was found later, while the flush
 bound was derived for the interface specification, and it changed that
-bound.
+bound. A second review of the plan, against the design as built, gave
+findings R13 to R16 and found R12 again.
 
 The table below lists the findings, their fixes and the test or run that
 covers each. Runs named ``+test=NAME`` are runs of the top-level testbench.
@@ -85,3 +86,23 @@ covers each. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - A fault at the head of a full window flushes all 512 entries. Allocation resumes at the old tail, which is the faulting entry's own index, right after the walk, so a bound of a full lap of the window (64 cycles) lets a stale writeback complete the new micro-op.
      - The interface bounds a flushed micro-op's writeback to cycle ``R+8`` after ``redir_valid``, derived from the eight walk cycles, instead of a full lap of the window.
      - ``+test=flush_late`` at that bound with a full window.
+   * - R13
+     - high
+     - The commit partition sees the tail a cycle or more after allocation. A flush that loads the head from that lagging tail while groups are still being accepted leaves eight or more flushed micro-ops in the window, which hang retire or retire with stale writebacks.
+     - Already so in the design: ``disp_ready`` falls three cycles after the flush decision, and the head is loaded from the received tail only at the end of the eight-cycle walk, five cycles after the last accepted group has reached that tail. No micro-op retires during the walk.
+     - ``+test=flush_busy``: full groups offered every cycle around each flush, flushed writebacks dropped or late, every alignment of acceptance to the flush.
+   * - R14
+     - medium
+     - Status parity generated at every status write uses the stored serializing copy. An upset of the copy before completion is covered by fresh parity at the writeback, and the entry retires in mid-group with no machine check.
+     - Status parity covers the eight status bits and the serializing copy; allocation writes it from the flag, and a writeback updates it from the old parity and the old and new status bits, so an existing error is kept (specification section 11.2).
+     - Revision B test plan (specification section 11.5): upsets of the copy and of status bits before and after completion.
+   * - R15
+     - medium
+     - The plan left the committed map after reset undefined. Reset to zero, the first flush after reset sends 63 registers mapped to physical register 0, and rename frees the registers that hold their values.
+     - Already so in the design: after a core reset the map holds architectural register ``a`` in physical register ``a`` (interface section 3.4), in the RTL and the reference model.
+     - ``+test=map_reset``: a flush with one or a few registers written, checked against explicit values, and again after a reset in mid-traffic.
+   * - R16
+     - medium
+     - Chain counts freeze with revision A's pins. With revision B's spare stage (336 flops) and parity check, ``rob_commit`` would hold 1,689 scan flops, 422 a chain in four chains.
+     - ``rob_commit`` has five chains from revision A on. Revision B's flops are counted for every level in specification section 6.3, each within 400 a chain.
+     - Floorplan check of chain count and length per level; scan shift through all 29 chains.

@@ -204,6 +204,23 @@ module fumarole_rob_tb;
   bit            late_retime;
   int            late_sent;
   int            late_sent_reused;
+  longint        drop_low;
+  longint        drop_high;
+  int            dropped;
+
+  // Own record of transfers, retires and flushes
+  logic [61:0]               uop_payload [DEPTH_TB];
+  logic [61:0]               last_retired_payload;
+  logic [PREG_W-1:0]         committed_map [ARCH_REGS];
+  logic [PREG_W-1:0]         map_expected [ARCH_REGS];
+  logic [WIDTH*INDEX_W-1:0]  disp_index_seen;
+  longint                    bench_tail;
+  longint                    retire_next;
+  longint                    walk_start;
+  longint                    flush_first;
+  longint                    flush_tail;
+  int                        flush_count;
+  longint                    transfer_log [$];
 
   // AXI master
   axi_op_t       axi_write_queue [$];
@@ -469,6 +486,10 @@ module fumarole_rob_tb;
         continue;
       if (in_flush_range(item.position, deadline) && cycle > deadline)
         continue;
+      if (item.position >= drop_low && item.position < drop_high) begin
+        dropped++;
+        continue;
+      end
       if (free_ports.size() == 0 || contains(touched, item.index)) begin
         carry.push_back(item);
         continue;
@@ -552,16 +573,24 @@ module fumarole_rob_tb;
       fail($sformatf("transfer of %0d slots without a matching group", model.last_transfer_count));
     transfers++;
     last_disp_fire_cycle = cycle;
+    transfer_log.push_back(cycle);
+    if (transfer_log.size() > 64)
+      void'(transfer_log.pop_front());
     for (int k = 0; k < model.last_transfer_count; k++) begin
       position                    = model.last_transfer_pos + k;
       index                       = int'(position % DEPTH_TB);
+      if (armed && disp_index_seen[k*INDEX_W +: INDEX_W] !== INDEX_W'((bench_tail + k) % DEPTH_TB))
+        fail($sformatf("transfer with disp_index[%0d] %0d, expected tail %0d plus %0d, index %0d", k,
+                       disp_index_seen[k*INDEX_W +: INDEX_W], bench_tail, k, (bench_tail + k) % DEPTH_TB));
+      uop_payload[index]          = disp_current.payload[k];
       uop[index]                  = '{valid: 1, position: position, status: disp_current.status[k],
                                       scheduled: 0, sent: 0, sent_status: 8'h00, sent_cycle: 0,
                                       head_at_send: 0};
       if (disp_current.delay[k] != 16'(HOLD))
         schedule(position, disp_current.status[k], cycle + longint'(disp_current.delay[k]));
     end
-    disp_presenting = 0;
+    bench_tail      += model.last_transfer_count;
+    disp_presenting  = 0;
   endfunction
 
   // A core reset empties the buffer: drop every outstanding completion
@@ -574,6 +603,18 @@ module fumarole_rob_tb;
     flush_seen = model.flush_log.size();
     for (int i = 0; i < DEPTH_TB; i++)
       uop[i].valid = 0;
+    reset_record();
+  endfunction
+
+  // A core reset empties the buffer and sets the map to a -> a
+  function automatic void reset_record();
+    bench_tail  = 0;
+    retire_next = 0;
+    walk_start  = -1;
+    drop_low    = 0;
+    drop_high   = 0;
+    for (int a = 0; a < ARCH_REGS; a++)
+      committed_map[a] = PREG_W'(a);
   endfunction
 
   // Flush bookkeeping at the redirect cycle
@@ -594,9 +635,12 @@ module fumarole_rob_tb;
   endfunction
 
   // Late writebacks for flushed entries, up to R+8; the indices that
-  // allocation reuses first get theirs exactly at R+8
+  // allocation reuses first get theirs exactly at R+8. The statuses take
+  // turns at a plain completion, a mispredict and a fault, so that a late
+  // one that survives retires early or starts a flush of its own.
   function automatic void retime_flushed(longint low, longint high, longint redirect_cycle);
-    int slots;
+    int          slots;
+    logic [7:0]  status;
     foreach (bucket[b])
       for (int i = bucket[b].size() - 1; i >= 0; i--)
         if (bucket[b][i].position >= low && bucket[b][i].position < high)
@@ -613,9 +657,13 @@ module fumarole_rob_tb;
         due = redirect_cycle + 8;
       else
         due = redirect_cycle + 1 + (slots % 7);
+      case (slots % 3)
+        0:       status = status_of(CAUSE_NONE, 0);
+        1:       status = status_of(CAUSE_MISPREDICT, 0);
+        default: status = status_of(6'h0D, 1);
+      endcase
       slots++;
-      bucket[int'(due % BUCKETS)].push_back('{position: p, index: int'(p % DEPTH_TB),
-                                              status: status_of(CAUSE_NONE, 0)});
+      bucket[int'(due % BUCKETS)].push_back('{position: p, index: int'(p % DEPTH_TB), status: status});
     end
   endfunction
 
@@ -851,6 +899,115 @@ module fumarole_rob_tb;
       fail("AXI ready or response valid high while aresetn is low");
   endfunction
 
+  // ==========================================================================
+  // Output checks against the bench's own record
+  // ==========================================================================
+
+  // Retire order, redirect, map walk and the ready at its end, from the
+  // transfers and completions that the bench made. A retired entry must
+  // be the next in program order and must have had a completion sent
+  // after its allocation, so a flushed entry that retires fails here.
+  function automatic void check_record();
+    int          head_index;
+    int          index;
+    int          arch;
+    longint      walk_cycle;
+    bit          past_prefix;
+    logic [61:0] payload;
+
+    if (!armed || !rst_n)
+      return;
+
+    // Redirect names the faulting head entry or the last retired mispredict
+    if (redir_valid === 1'b1) begin
+      head_index = int'(retire_next % DEPTH_TB);
+      if (walk_start >= 0 && cycle - walk_start <= WALK_CYCLES)
+        fail($sformatf("redirect during the walk of the redirect at %0d", walk_start));
+      if (redir_index === INDEX_W'(head_index)) begin
+        if (retire_next >= bench_tail)
+          fail($sformatf("redirect for head index %0d with the buffer empty", head_index));
+        else if (redir_pc_offset !== uop_payload[head_index][F_PC_LSB +: PC_W])
+          fail($sformatf("redir_pc_offset %h, faulting head entry %0d has %h", redir_pc_offset, head_index,
+                         uop_payload[head_index][F_PC_LSB +: PC_W]));
+      end else if (retire_next > 0 && redir_index === INDEX_W'((retire_next - 1) % DEPTH_TB)) begin
+        if (redir_cause !== CAUSE_MISPREDICT)
+          fail($sformatf("redir_cause %h for the last retired entry %0d, expected a mispredict",
+                         redir_cause, redir_index));
+        if (redir_pc_offset !== last_retired_payload[F_PC_LSB +: PC_W])
+          fail($sformatf("redir_pc_offset %h, mispredicted entry %0d has %h", redir_pc_offset, redir_index,
+                         last_retired_payload[F_PC_LSB +: PC_W]));
+      end else
+        fail($sformatf("redir_index %0d is neither the head %0d nor the last retired entry", redir_index,
+                       head_index));
+
+      // Every entry from the head to the tail at R is flushed
+      flush_first = retire_next;
+      flush_tail  = bench_tail;
+      retire_next = bench_tail;
+      walk_start  = cycle;
+      flush_count++;
+    end
+
+    // Walk of the committed map in cycles R to R+7
+    walk_cycle = (walk_start >= 0) ? cycle - walk_start : -1;
+    if (walk_cycle >= 0 && walk_cycle < WALK_CYCLES) begin
+      if (ret_restore !== 1'b1 || ret_valid !== '1 || fl_valid !== '0)
+        fail($sformatf("walk cycle R+%0d: ret_restore %b ret_valid %b fl_valid %b", walk_cycle, ret_restore,
+                       ret_valid, fl_valid));
+      if (disp_ready !== 1'b0)
+        fail($sformatf("disp_ready high in walk cycle R+%0d", walk_cycle));
+      for (int k = 0; k < WIDTH; k++) begin
+        arch = int'(walk_cycle) * WIDTH + k;
+        if (ret_arch_dest[k*ARCH_W +: ARCH_W] !== ARCH_W'(arch) || ret_dest_valid[k] !== 1'b1)
+          fail($sformatf("walk cycle R+%0d slot %0d: arch_dest %0d dest_valid %b, expected r%0d",
+                         walk_cycle, k, ret_arch_dest[k*ARCH_W +: ARCH_W], ret_dest_valid[k], arch));
+        if (ret_new_preg[k*PREG_W +: PREG_W] !== committed_map[arch])
+          fail($sformatf("walk: r%0d -> %0d, retired writers give %0d", arch,
+                         ret_new_preg[k*PREG_W +: PREG_W], committed_map[arch]));
+        if (ret_index[k*INDEX_W +: INDEX_W] !== '0 || ret_store[k] !== 1'b0
+            || ret_class[k*CLASS_W +: CLASS_W] !== '0)
+          fail($sformatf("walk cycle R+%0d slot %0d: index, store or class not zero", walk_cycle, k));
+      end
+      return;
+    end
+    if (walk_cycle == WALK_CYCLES && disp_ready !== 1'b1)
+      fail("disp_ready low at R+8 with the buffer empty");
+    if (ret_restore !== 1'b0)
+      fail("ret_restore high outside cycles R to R+7 of a redirect");
+
+    // Retired slots in program order
+    past_prefix = 0;
+    for (int k = 0; k < WIDTH; k++) begin
+      if (ret_valid[k] !== 1'b1) begin
+        past_prefix = 1;
+        continue;
+      end
+      if (past_prefix) begin
+        fail($sformatf("ret_valid %b is not a prefix", ret_valid));
+        break;
+      end
+      index = int'(retire_next % DEPTH_TB);
+      if (retire_next >= bench_tail) begin
+        fail($sformatf("slot %0d retires index %0d past the tail %0d", k, ret_index[k*INDEX_W +: INDEX_W],
+                       bench_tail));
+        break;
+      end
+      if (ret_index[k*INDEX_W +: INDEX_W] !== INDEX_W'(index)) begin
+        fail($sformatf("slot %0d retires index %0d, expected %0d (position %0d, flushed %0d to %0d)", k,
+                       ret_index[k*INDEX_W +: INDEX_W], index, retire_next, flush_first, flush_tail - 1));
+        break;
+      end
+      if (!uop[index].valid || uop[index].position != retire_next || !uop[index].sent)
+        fail($sformatf("index %0d (position %0d) retires without a completion after its allocation",
+                       index, retire_next));
+      payload = uop_payload[index];
+      if (payload[F_DEST_VALID])
+        committed_map[payload[F_ARCH_DEST_LSB +: ARCH_W]] = payload[F_NEW_PREG_LSB +: PREG_W];
+      last_retired_payload = payload;
+      retire_next++;
+    end
+  endfunction
+
   // Retire counting and the head-entry latency
   function automatic void observe_outputs();
     int index;
@@ -922,6 +1079,8 @@ module fumarole_rob_tb;
                redir_valid);
     if (armed)
       check_outputs();
+    disp_index_seen = disp_index;
+    check_record();
     observe_outputs();
     if (cycle % 2 == 0 && aresetn) begin
       if (axi_awvalid && axi_awready) begin
@@ -1479,6 +1638,11 @@ module fumarole_rob_tb;
     int          special;
     longint      special_position;
     logic [7:0]  special_status;
+    int          flushes;
+    int          reused;
+    int          flushed;
+    longint      redirect;
+    int          full_fault_rounds;
 
     cycle_limit = 8000;
     quiet_knobs();
@@ -1487,6 +1651,7 @@ module fumarole_rob_tb;
     rready_pct  = 100;
     late_retime = 1;
     reset_both(5);
+    full_fault_rounds = 0;
 
     for (int round = 0; round < 6; round++) begin
       // Head-aligned or misaligned start
@@ -1514,17 +1679,460 @@ module fumarole_rob_tb;
       run(groups + 20);
 
       // Complete the flush entry once the buffer is as full as it gets
+      flushes = flush_count;
+      reused  = late_sent_reused;
       direct_wb(cycle + 1, $urandom_range(WB_PORTS - 1), int'(special_position % DEPTH_TB), special_status);
       while (model.flush_log.size() <= flush_seen)
         run_cycle();
-      run(60);
+      while (flush_count == flushes)
+        run_cycle();
+      redirect = walk_start;
+      flushed  = int'(flush_tail - flush_first);
+
+      // With the window full, the first younger group takes the old tail at R+8
+      while (cycle < redirect + 8)
+        run_cycle();
+      if (groups == DEPTH_TB / WIDTH && last_disp_fire_cycle != redirect + 8)
+        fail($sformatf("first group after the walk transferred at %0d, expected R+8 = %0d", last_disp_fire_cycle,
+                       redirect + 8));
+      run(52);
       release_held(status_of(CAUSE_NONE, 0), 6);
       wait_empty(DEPTH_TB / WIDTH + 300);
+      $display("flush_late: round %0d, %0s at slot %0d, %0d entries flushed, %0d late writebacks at R+8 reused",
+               round, special_status[S_FAULT] ? "fault" : "mispredict", special, flushed, late_sent_reused - reused);
+
+      // Window full with the fault at the head: every entry is flushed and
+      // the first reused group meets eight late writebacks at R+8
+      if (groups == DEPTH_TB / WIDTH && special == 0 && special_status[S_FAULT]) begin
+        full_fault_rounds++;
+        if (flushed != DEPTH_TB)
+          fail($sformatf("fault at the head of a full window flushed %0d entries, expected %0d", flushed, DEPTH_TB));
+        if (late_sent_reused - reused != WIDTH)
+          fail($sformatf("%0d late writebacks at R+8 on the reused group, expected %0d", late_sent_reused - reused,
+                         WIDTH));
+      end
     end
     if (late_sent_reused == 0)
       fail("no late writeback met the allocation of its index at R+8");
+    if (full_fault_rounds == 0)
+      fail("no round with the fault at the head of a full window");
     $display("flush_late: %0d late writebacks for flushed entries, %0d at R+8 on an index allocated then",
              late_sent, late_sent_reused);
+  endtask
+
+  // ==========================================================================
+  // Run: flushes while dispatch offers a full group in every cycle
+  // ==========================================================================
+
+  // Even rounds place the flush entry in a free-running stream, odd rounds
+  // behind a held head entry in a full buffer, where each retired group
+  // lets one group in. The writeback of the flush entry moves against the
+  // stream from round to round, so that the last group before R is taken
+  // at different cycles around the decision F. Half the rounds drop every
+  // completion of a flushed entry not yet sent; the others let them
+  // arrive up to R+8. Half the rounds stop dispatch at R and read STATUS
+  // after the walk, the others offer the next group from R on.
+  localparam int BUSY_ROUNDS = 32;
+  localparam longint NEVER   = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // Position that slot k of a group queued now will take
+  function automatic longint queued_position(int slot);
+    return bench_tail + (disp_presenting ? longint'(disp_current.count) : 0) + longint'(slot);
+  endfunction
+
+  task automatic test_flush_busy();
+    group_t      group;
+    logic [7:0]  status;
+    logic [31:0] data;
+    bit          full;
+    bit          fault;
+    bit          drop;
+    bit          pause;
+    bit          after_writeback;
+    int          variant;
+    int          slot;
+    int          distance;
+    int          offset;
+    int          flushes;
+    int          waited;
+    longint      held_position;
+    longint      flush_position;
+    longint      transfer_cycle;
+    longint      wb_cycle;
+    longint      redirect;
+    longint      last_group;
+    int          after_writeback_rounds;
+    int          status_reads;
+    int          accepted_at [6];
+    int          last_at [7];
+
+    cycle_limit   = 9000;
+    quiet_knobs();
+    noise_pct     = 40;
+    bready_pct    = 100;
+    rready_pct    = 100;
+    disp_full_pct = 100;
+    disp_idle_pct = 0;
+    delay_min     = 2;
+    reset_both(5);
+    after_writeback_rounds = 0;
+    status_reads           = 0;
+    accepted_at            = '{default: 0};
+    last_at                = '{default: 0};
+
+    for (int round = 0; round < BUSY_ROUNDS; round++) begin
+      full        = round % 2 == 1;
+      fault       = (round / 2) % 2 == 0;
+      drop        = (round / 4) % 2 == 0;
+      pause       = (round / 8) % 2 == 0;
+      variant     = round / 2;
+      status      = fault ? random_fault_status() : status_of(CAUSE_MISPREDICT, 0);
+      delay_max   = drop ? 6 : 10;
+      late_retime = full && !drop;
+      disp_auto   = 1;
+
+      if (!full) begin
+        // Flush entry in the stream, completed 1 to 4 cycles after its
+        // transfer or 0 to 3 cycles after every older entry has retired
+        slot              = (round * 3) % WIDTH;
+        group             = normal_group(WIDTH, delay_min, delay_max);
+        group.delay[slot] = 16'(HOLD);
+        flush_position    = queued_position(slot);
+        disp_queue.push_back(group);
+        while (bench_tail <= flush_position)
+          run_cycle();
+        transfer_cycle = cycle;
+        if (variant % 2 == 0) begin
+          while (cycle < transfer_cycle + (variant / 2) % 4)
+            run_cycle();
+        end else begin
+          waited = 0;
+          while (retire_next < flush_position && waited < 200) begin
+            run_cycle();
+            waited++;
+          end
+          run((variant / 2) % 4);
+        end
+      end else begin
+        // Full buffer behind a held head entry; the flush entry completes
+        // from one cycle before to six cycles after the head entry
+        disp_auto = 0;
+        wait_empty(300);
+        distance       = WIDTH + (variant * 5) % 27;
+        held_position  = bench_tail;
+        flush_position = held_position + distance;
+        for (int g = 0; g <= distance / WIDTH; g++) begin
+          group = normal_group(WIDTH, delay_min, delay_max);
+          if (g == 0)
+            group.delay[0] = 16'(HOLD);
+          if (g == distance / WIDTH)
+            group.delay[distance % WIDTH] = 16'(HOLD);
+          disp_queue.push_back(group);
+        end
+        disp_auto = 1;
+        waited    = 0;
+        while (bench_tail - retire_next < DEPTH_TB && waited < DEPTH_TB / WIDTH + 100) begin
+          run_cycle();
+          waited++;
+        end
+        if (bench_tail - retire_next < DEPTH_TB)
+          fail($sformatf("buffer never full: %0d entries", bench_tail - retire_next));
+        run(3);
+        offset = variant % 8 - 1;
+        direct_wb(cycle + 2, $urandom_range(5), int'(held_position % DEPTH_TB), status_of(CAUSE_NONE, 0));
+        run(1 + offset);
+      end
+
+      // Completion of the flush entry; in drop rounds no younger entry
+      // completes after this point
+      if (drop) begin
+        drop_low  = flush_position + (fault ? 0 : 1);
+        drop_high = NEVER;
+      end
+      wb_cycle = cycle + 1;
+      direct_wb(wb_cycle, $urandom_range(WB_PORTS - 1, 6), int'(flush_position % DEPTH_TB), status);
+
+      // Redirect at R = F+3
+      flushes = flush_count;
+      waited  = 0;
+      while (flush_count == flushes && waited < 300) begin
+        run_cycle();
+        waited++;
+      end
+      if (flush_count == flushes) begin
+        fail($sformatf("round %0d: no redirect for the flush entry at position %0d", round, flush_position));
+        break;
+      end
+      redirect = walk_start;
+      if (drop)
+        drop_high = flush_tail;
+      if (pause) begin
+        disp_auto       = 0;
+        disp_presenting = 0;
+      end
+      if (flush_first != flush_position + (fault ? 0 : 1))
+        fail($sformatf("round %0d: flush from position %0d, expected %0d", round, flush_first,
+                       flush_position + (fault ? 0 : 1)));
+
+      // Groups taken around the decision F = R-3
+      after_writeback = 0;
+      last_group      = -1;
+      foreach (transfer_log[i])
+        if (transfer_log[i] < redirect) begin
+          offset = int'(transfer_log[i] - (redirect - 3));
+          if (offset >= -3)
+            accepted_at[offset + 3]++;
+          if (transfer_log[i] > wb_cycle)
+            after_writeback = 1;
+          last_group = transfer_log[i];
+        end
+      after_writeback_rounds += after_writeback;
+      offset = int'(last_group - (redirect - 3));
+      last_at[offset < -3 ? 0 : offset + 4]++;
+
+      // After the walk: empty buffer, or the next group at R+8 on the old tail
+      if (pause) begin
+        while (cycle < redirect + 12)
+          run_cycle();
+        read_register(REG_STATUS, data);
+        status_reads++;
+        if (data !== 32'h0001_0000)
+          fail($sformatf("round %0d: STATUS %h after the walk, expected empty (32'h00010000)", round, data));
+        disp_auto = 1;
+      end else begin
+        while (cycle < redirect + 8)
+          run_cycle();
+        if (last_disp_fire_cycle != redirect + 8)
+          fail($sformatf("round %0d: first group after the walk at %0d, expected R+8 = %0d", round,
+                         last_disp_fire_cycle, redirect + 8));
+      end
+
+      // Younger groups retire: the head is not left on a flushed entry
+      waited = 0;
+      while (retire_next < flush_tail + 4 * WIDTH && waited < 200) begin
+        run_cycle();
+        waited++;
+      end
+      if (retire_next < flush_tail + 4 * WIDTH)
+        fail($sformatf("round %0d: retire stopped at position %0d after a flush up to %0d", round, retire_next,
+                       flush_tail - 1));
+      drop_low  = 0;
+      drop_high = 0;
+    end
+
+    disp_auto   = 0;
+    late_retime = 0;
+    wait_empty(400);
+    $display("flush_busy: %0d rounds, %0d with a group taken after the flush entry's writeback, %0d STATUS reads",
+             BUSY_ROUNDS, after_writeback_rounds, status_reads);
+    $display("flush_busy: groups taken at F-3 %0d, F-2 %0d, F-1 %0d, F %0d, F+1 %0d, F+2 %0d",
+             accepted_at[0], accepted_at[1], accepted_at[2], accepted_at[3], accepted_at[4], accepted_at[5]);
+    $display("flush_busy: last group before R at <F-3 %0d, F-3 %0d, F-2 %0d, F-1 %0d, F %0d, F+1 %0d, F+2 %0d",
+             last_at[0], last_at[1], last_at[2], last_at[3], last_at[4], last_at[5], last_at[6]);
+    $display("flush_busy: %0d completions of flushed entries dropped, %0d late ones sent, %0d at R+8 reused",
+             dropped, late_sent, late_sent_reused);
+    if (after_writeback_rounds == 0)
+      fail("no round took a group after the flush entry's writeback");
+    for (int o = -1; o <= 2; o++)
+      if (last_at[o + 4] == 0)
+        fail($sformatf("no round whose last group before R was taken at F%s%0d", o < 0 ? "-" : "+", o < 0 ? -o : o));
+    if (dropped == 0)
+      fail("no completion of a flushed entry was dropped");
+  endtask
+
+  // ==========================================================================
+  // Run: committed map after a core reset
+  // ==========================================================================
+
+  // Architectural registers written by the first group of the handful round
+  localparam int HANDFUL [WIDTH] = '{0, 7, 8, 8, 31, 63, 2, 40};
+
+  function automatic void check_model_map();
+    for (int a = 0; a < ARCH_REGS; a++)
+      if (model.map[a] !== PREG_W'(a))
+        fail($sformatf("model map r%0d -> %0d after a core reset, expected %0d", a, model.map[a], a));
+  endfunction
+
+  function automatic logic [61:0] writer_payload(int arch, bit dest_valid, logic [PREG_W-1:0] preg);
+    logic [61:0] payload;
+    payload                            = random_payload(0);
+    payload[F_ARCH_DEST_LSB +: ARCH_W] = ARCH_W'(arch);
+    payload[F_DEST_VALID]              = dest_valid;
+    payload[F_NEW_PREG_LSB +: PREG_W]  = preg;
+    return payload;
+  endfunction
+
+  // A physical register that no architectural register holds after reset
+  function automatic logic [PREG_W-1:0] fresh_preg();
+    return PREG_W'($urandom_range(1023, ARCH_REGS));
+  endfunction
+
+  task automatic wait_retired(longint position, int limit);
+    int waited;
+    waited = 0;
+    while (retire_next < position && waited < limit) begin
+      run_cycle();
+      waited++;
+    end
+    if (retire_next < position)
+      fail($sformatf("position %0d did not retire in %0d cycles", position - 1, limit));
+  endtask
+
+  // Next walk against map_expected, cycle by cycle
+  task automatic expect_walk(int limit);
+    int waited;
+    int arch;
+    waited = 0;
+    do begin
+      run_cycle();
+      waited++;
+    end while (ret_restore !== 1'b1 && waited < limit);
+    if (ret_restore !== 1'b1) begin
+      fail($sformatf("no map walk within %0d cycles", limit));
+      return;
+    end
+    for (int c = 0; c < WALK_CYCLES; c++) begin
+      if (c > 0)
+        run_cycle();
+      for (int k = 0; k < WIDTH; k++) begin
+        arch = c * WIDTH + k;
+        if (ret_restore !== 1'b1 || ret_arch_dest[k*ARCH_W +: ARCH_W] !== ARCH_W'(arch)
+            || ret_new_preg[k*PREG_W +: PREG_W] !== map_expected[arch])
+          fail($sformatf("walk cycle %0d slot %0d: restore %b r%0d -> %0d, expected r%0d -> %0d", c, k,
+                         ret_restore, ret_arch_dest[k*ARCH_W +: ARCH_W], ret_new_preg[k*PREG_W +: PREG_W],
+                         arch, map_expected[arch]));
+      end
+    end
+  endtask
+
+  // Rounds 0 to 2 reset an empty buffer, then retire one writer of r1, a
+  // handful of writers, or nothing before a flush. Rounds 3, 4 and 6 reset
+  // in mid-traffic after most registers were written, round 5 in a walk;
+  // the first group after each of them writes r3 and r60 and then flushes.
+  task automatic test_map_reset();
+    group_t             group;
+    logic [PREG_W-1:0]  preg;
+    longint             position;
+    int                 written;
+    int                 flushes;
+
+    cycle_limit = 6000;
+    quiet_knobs();
+    noise_pct   = 30;
+    bready_pct  = 100;
+    rready_pct  = 100;
+    reset_both(5);
+    check_model_map();
+
+    for (int round = 0; round < 7; round++) begin
+      // Core reset alone
+      if (round < 3)
+        wait_empty(300);
+      else begin
+        disp_auto       = 1;
+        disp_full_pct   = 80;
+        disp_idle_pct   = 5;
+        delay_min       = 2;
+        delay_max       = 10;
+        mispredict_rate = 15;
+        fault_rate      = 5;
+        serial_rate     = 20;
+        reserved_rate   = 50;
+        axi_random      = 1;
+        if (round == 5) begin
+          group           = normal_group(WIDTH, 2, 4);
+          group.status[4] = status_of(CAUSE_MISPREDICT, 0);
+          disp_queue.push_back(group);
+          flushes = flush_count;
+          while (flush_count == flushes)
+            run_cycle();
+          run(3);
+        end else
+          run(150 + 41 * round);
+        written = 0;
+        for (int a = 0; a < ARCH_REGS; a++)
+          written += committed_map[a] != PREG_W'(a);
+        $display("map_reset: round %0d, core reset with %0d of %0d registers written", round, written, ARCH_REGS);
+        if (round != 5 && written < ARCH_REGS * 3 / 4)
+          fail($sformatf("only %0d registers written before the reset", written));
+        quiet_knobs();
+      end
+      rst_n_next = 0;
+      disp_queue.delete();
+      disp_presenting = 0;
+      run(3 + round % 3);
+      rst_n_next = 1;
+      run(3);
+      check_model_map();
+      for (int a = 0; a < ARCH_REGS; a++)
+        map_expected[a] = PREG_W'(a);
+
+      case (round)
+        0: begin
+          // One writer of r1 retires alone, then a mispredict that writes nothing
+          group            = normal_group(1, 2, 4);
+          preg             = fresh_preg();
+          group.payload[0] = writer_payload(1, 1, preg);
+          position         = bench_tail;
+          dispatch_now(group, 50);
+          wait_retired(position + 1, 60);
+          map_expected[1]  = preg;
+          group            = normal_group(2, 2, 4);
+          group.payload[0] = writer_payload(5, 0, fresh_preg());
+          group.payload[1] = writer_payload(9, 0, fresh_preg());
+          group.status[1]  = status_of(CAUSE_MISPREDICT, 0);
+          dispatch_now(group, 50);
+        end
+        1: begin
+          // A handful of writers, r8 twice in one group and r7 in two groups;
+          // the mispredict writes r50, the flushed entries r1 and r9
+          group = normal_group(WIDTH, 2, 4);
+          for (int k = 0; k < WIDTH; k++) begin
+            preg             = fresh_preg();
+            group.payload[k] = writer_payload(HANDFUL[k], k != 6, preg);
+            if (k != 6)
+              map_expected[HANDFUL[k]] = preg;
+          end
+          dispatch_now(group, 50);
+          group            = normal_group(4, 2, 4);
+          preg             = fresh_preg();
+          group.payload[0] = writer_payload(7, 1, preg);
+          map_expected[7]  = preg;
+          preg             = fresh_preg();
+          group.payload[1] = writer_payload(50, 1, preg);
+          map_expected[50] = preg;
+          group.status[1]  = status_of(CAUSE_MISPREDICT, 0);
+          group.payload[2] = writer_payload(1, 1, fresh_preg());
+          group.payload[3] = writer_payload(9, 1, fresh_preg());
+          dispatch_now(group, 50);
+        end
+        2: begin
+          // Fault at the head before anything retires
+          group = normal_group(WIDTH, 2, 4);
+          for (int k = 0; k < WIDTH; k++)
+            group.payload[k] = writer_payload(10 + k, 1, fresh_preg());
+          group.status[0] = status_of(6'h0E, 1);
+          dispatch_now(group, 50);
+        end
+        default: begin
+          // First group after the reset: r3 and r60, then a flush at slot 2
+          group = normal_group(WIDTH, 2, 4);
+          for (int k = 0; k < WIDTH; k++)
+            group.payload[k] = writer_payload(k + 1, 1, fresh_preg());
+          preg             = fresh_preg();
+          group.payload[0] = writer_payload(3, 1, preg);
+          map_expected[3]  = preg;
+          preg             = fresh_preg();
+          group.payload[1] = writer_payload(60, 1, preg);
+          map_expected[60] = preg;
+          group.payload[2] = writer_payload(2, 0, fresh_preg());
+          group.status[2]  = (round == 6) ? status_of(6'h2B, 1) : status_of(CAUSE_MISPREDICT, 0);
+          dispatch_now(group, 50);
+        end
+      endcase
+      expect_walk(100);
+    end
+    wait_empty(300);
   endtask
 
   // ==========================================================================
@@ -2080,6 +2688,12 @@ module fumarole_rob_tb;
     late_retime    = 0;
     late_sent      = 0;
     late_sent_reused = 0;
+    dropped        = 0;
+    flush_count    = 0;
+    flush_first    = 0;
+    flush_tail     = 0;
+    disp_index_seen      = '0;
+    last_retired_payload = '0;
     write_active   = 0;
     write_wait_b   = 0;
     write_w_delay  = 0;
@@ -2109,9 +2723,14 @@ module fumarole_rob_tb;
     total_retired  = 0;
     latency_max    = 0;
     latency_samples = 0;
-    for (int i = 0; i < DEPTH_TB; i++)
+    for (int i = 0; i < DEPTH_TB; i++) begin
       uop[i] = '{valid: 0, position: 0, status: 0, scheduled: 0, sent: 0, sent_status: 0,
                  sent_cycle: 0, head_at_send: 0};
+      uop_payload[i] = '0;
+    end
+    for (int a = 0; a < ARCH_REGS; a++)
+      map_expected[a] = PREG_W'(a);
+    reset_record();
     model       = new();
     model.cycle = 1;
 
@@ -2134,6 +2753,8 @@ module fumarole_rob_tb;
       "wrap":       test_wrap();
       "resets":     test_resets();
       "flush_late": test_flush_late();
+      "flush_busy": test_flush_busy();
+      "map_reset":  test_map_reset();
       "events":     test_events();
       "collide":    test_collide();
       "axi":        test_axi();
