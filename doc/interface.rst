@@ -81,7 +81,8 @@ is not defined. Slot ``k`` of a transferred group is allocated entry
 advances by ``n``. ``disp_index`` slot ``k`` always shows ``(T + k) mod D``,
 so rename tags each micro-op in the cycle of its transfer. Each slot has its
 own index pins because the index wraps at ``D``, which need not be a power
-of two.
+of two. A group that did not transfer binds nothing: rename may change or
+withdraw it in the next cycle.
 
 ``disp_ready`` does not depend on ``disp_valid``. It is high exactly when
 all of the following hold:
@@ -423,8 +424,8 @@ Offset   Name          Access  Dom.  Fields
                                      [7:0] ENTRIES_PER_BANK
 0x004    CTRL          RW      aclk  [0] capture_enable, reset 1
 0x008    STATUS        RO      core  [9:0] occupancy (allocated entries),
-                                     [16] empty, [17] full, [18] walk in
-                                     progress
+                                     [16] empty (occupancy 0), [17] full,
+                                     [18] walk in progress
 0x00C    SCRATCH       RW      aclk  [31:0] free for software, reset 0
 0x010    FAULT_STATUS  RW1C    core  [0] valid, [1] overflow; writing 1 to
                                      bit 0 clears both

@@ -33,15 +33,15 @@ rob_bank,wire_length_um,158446
 rob_commit,bench_cycles,8345
 rob_commit,bench_retire_latency_cycles,4
 rob_commit,bench_retire_per_kcycle,8000
-rob_commit,cell_area_um2,1563.21
+rob_commit,cell_area_um2,1561.74
 rob_commit,core_area_um2,2785.73
 rob_commit,die_area_um2,2942.92
 rob_commit,excepted_endpoints,0
 rob_commit,exceptions,4
-rob_commit,hold_slack_ns,-0.000469
+rob_commit,hold_slack_ns,0.003684
 rob_commit,period_ns,1.111
-rob_commit,power_mw,5.07207
-rob_commit,setup_slack_ns,0.006519
-rob_commit,synth_cells,8970
-rob_commit,timed_endpoints,6542
-rob_commit,wire_length_um,94700.4
+rob_commit,power_mw,5.03832
+rob_commit,setup_slack_ns,0.014544
+rob_commit,synth_cells,8977
+rob_commit,timed_endpoints,6544
+rob_commit,wire_length_um,97249.7
