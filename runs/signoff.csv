@@ -2,19 +2,19 @@ name,figure,value
 fumarole_rob,bench_cycles,8345
 fumarole_rob,bench_retire_latency_cycles,4
 fumarole_rob,bench_retire_per_kcycle,8000
-fumarole_rob,cell_area_um2,1595.94
+fumarole_rob,cell_area_um2,1576.2
 fumarole_rob,core_area_um2,44699.5
 fumarole_rob,die_area_um2,45331.8
 fumarole_rob,excepted_endpoints,8
 fumarole_rob,exceptions,6
-fumarole_rob,hold_slack_ns,0.011525
+fumarole_rob,hold_slack_ns,0.014012
 fumarole_rob,max_delays_ns,0.5
 fumarole_rob,period_ns,1.111
-fumarole_rob,power_mw,92.6055
-fumarole_rob,setup_slack_ns,0.01715
-fumarole_rob,synth_cells,4043
-fumarole_rob,timed_endpoints,8968
-fumarole_rob,wire_length_um,278897
+fumarole_rob,power_mw,92.5697
+fumarole_rob,setup_slack_ns,0.056016
+fumarole_rob,synth_cells,4044
+fumarole_rob,timed_endpoints,8972
+fumarole_rob,wire_length_um,277465
 rob_bank,bench_cycles,8345
 rob_bank,bench_retire_latency_cycles,4
 rob_bank,bench_retire_per_kcycle,8000

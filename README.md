@@ -11,12 +11,15 @@ control and fault capture.
 
 ![Routed top level: bank partitions (blue) around the commit column, SRAMs (dark), top-level cells (orange), top-level wiring and the process-monitor keep-out (hatched)](runs/fumarole_rob_route.png)
 
-**Status: not signed off.** Revision A is routed to GDS at every level.
-In the latest whole sign-off runs (runs 7 and 8, `runs/07_freeze_signoff.rst`)
-`rob_bank` gives SIGNOFF PASS; `rob_commit` misses hold at FF by half a
-femtosecond on one scan path, and the top gives SIGNOFF OPEN, open only
-because of it. Every open
-item stands in `signoff/pending`. Revision B has not started.
+**Status: revision A signed off.** Every level gives SIGNOFF PASS in the
+whole sign-off runs of run 10 (`runs/08_fifth_chain_eco.rst`): the
+partitions at commit 0507ee0 and the top at commit 9af03d6, on layouts
+built by `make layout` at commit b2d458c. The project's own checks (flat
+timing, clock report, scan shift, reset check, layout and floorplan
+checks) pass on the same layouts. The list in `signoff/pending` is empty.
+The levels were built and signed off one command at a time, not by one
+`make signoff` from a clean checkout. Revision B is specified (section 11
+of `doc/spec.rst`) and not yet built.
 
 ## Targets and results
 
@@ -27,22 +30,22 @@ and 8 ps (hold) of uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1,111 ps | +61.5 ps bank, +6.5 ps commit, +17.2 ps top | 7, 8 |
-| Hold at SS and FF | met | +9.7 ps bank, -0.0005 ps commit (one path), +11.5 ps top (FF) | 7, 8 |
-| Flat timing across the hierarchy | met | setup +2.9 ps (SS), hold +0.1 ps (FF), both modes | 8 |
+| Core clock, setup at SS | 1,111 ps | +61.5 ps bank, +14.5 ps commit, +56.0 ps top | 10 |
+| Hold at SS and FF | met | +9.7 ps bank, +3.7 ps commit, +14.0 ps top (FF) | 10 |
+| Flat timing across the hierarchy | met | setup +17.1 ps (SS), hold +4.0 ps (FF), both modes | 9 |
 | Retire throughput | >= 7,900 per 1,000 cycles | 8,000 | bench `+test=workload` |
 | Retire latency, completion at the head to retire | <= 5 cycles | 4 | bench `+test=workload` |
-| SLVT share | <= 35% of cells | 16.8% bank, 21.4% commit, 18.6% top, 18.0% block | 8 |
-| Utilization at RTL freeze | 51% bank, 49% commit | 51% / 49% at floorplan | 7 |
-| Channels between partitions | <= 12 um | 6.0 and 10.8 um | 8 |
-| Top outline | 2:1 | 301.104 x 150.552 um | 8 |
-| Scan chains | <= 400 flops, within a level | 28 chains, longest 335 | 8 |
-| Keep-out 25 x 25 um | no cells, no M1-M4 routing | held | 8 |
-| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.32%, 1.65% top | 7, 8 |
-| Layers | partitions M6, top M7, M8-M9 power | held | 8 |
-| Coverage | 90% lines and branches | 100% and 100% | 7 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 6 |
-| Sign-off | SIGNOFF PASS at every level | PASS, FAIL (hold -0.0005 ps), top open on it | 7, 8 |
+| SLVT share | <= 35% of cells | 16.8% bank, 21.3% commit, 19.6% top, 17.8% block | 9 |
+| Utilization at RTL freeze | 51% bank, 49% commit | 51.2% / 49.5% at floorplan | 9 |
+| Channels between partitions | <= 12 um | 6.0 and 10.8 um | 9 |
+| Top outline | 2:1 | 301.104 x 150.552 um | 9 |
+| Scan chains | <= 400 flops, within a level | 29 chains, longest 291 | 9 |
+| Keep-out 25 x 25 um | no cells, no M1-M4 routing | held | 9 |
+| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% top | 10 |
+| Layers | partitions M6, top M7, M8-M9 power | held | 9 |
+| Coverage | 90% lines and branches | 100% and 100% | 10 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 bank, 30 and 20 commit, 29 and 20 top | 10 |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | 10 |
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates.
