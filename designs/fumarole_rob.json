@@ -63,7 +63,8 @@
       "+test=axi",
       "+test=entries",
       "+test=flush_busy",
-      "+test=map_reset"
+      "+test=map_reset",
+      "+test=cause_paths"
     ],
     "timescale": "1ns/1ps"
   },

@@ -73,9 +73,13 @@ survives again, as in run 6: in a simulation without delays it only moves
 the row's update by half a cycle, which no output samples.
 
 The flow's own report of ``rob_commit`` reads setup -11.4 ps at SS on the
-``head_row`` outputs, where sign-off reads +14.5 ps on the same layout. The
-difference was not traced in this run; sign-off's figure is the one that
-counts, and the flow's view only makes repair more cautious on those pins.
+``head_row`` outputs, where sign-off reads +14.5 ps on the same layout. Most
+of the difference is in the clocks. The flow's constraints time each port
+from a reference register's clock pin, so its launch clock takes the late
+derate (191.7 ps at ``head_row_n_q[2][5]``) and the reference the early one
+(170.9 ps after pessimism removal), 20.8 ps apart on alike branches of the
+tree. Sign-off counts the budget from the mean arrival instead. The flow's
+view only makes repair more cautious on those pins.
 
 The table below compares the sign-off figures of ``rob_commit`` before and
 after. Read paths through the SRAM rest on its typical-only view and are

@@ -221,6 +221,9 @@ module fumarole_rob_tb;
   longint                    flush_tail;
   int                        flush_count;
   longint                    transfer_log [$];
+  logic [CAUSE_W-1:0]        redirect_cause_seen;
+  logic [INDEX_W-1:0]        redirect_index_seen;
+  logic [PC_W-1:0]           redirect_pc_seen;
 
   // AXI master
   axi_op_t       axi_write_queue [$];
@@ -946,6 +949,9 @@ module fumarole_rob_tb;
       retire_next = bench_tail;
       walk_start  = cycle;
       flush_count++;
+      redirect_cause_seen = redir_cause;
+      redirect_index_seen = redir_index;
+      redirect_pc_seen    = redir_pc_offset;
     end
 
     // Walk of the committed map in cycles R to R+7
@@ -2418,6 +2424,286 @@ module fumarole_rob_tb;
   endtask
 
   // ==========================================================================
+  // Run: every cause bit through every port pair into every entry
+  // ==========================================================================
+
+  // Each pass takes eight laps of the window in rounds that end in a
+  // mispredict, so every entry is the mispredict once a pass and, in its
+  // other laps, takes a plain completion and the five reserved causes one
+  // bit from a mispredict. All eight writes of a pass reach the entry
+  // through one port pair. A cause bit of that pair's select stuck at 1, or
+  // bit 0 stuck at 0, retires the mispredict as a plain completion; the
+  // other stuck values turn a completion into a mispredict. A round takes
+  // 14 cycles from its transfer to the next one at R+8, so the number of
+  // passes follows the window depth within a cycle budget that keeps the
+  // netlist runs short. Faults with complementary causes on every port
+  // close the run.
+  localparam int PAIRS        = WB_PORTS / 2;
+  localparam int CAUSE_KINDS  = 6;
+  localparam int ROUND_CYCLES = 14;
+  localparam int ROUND_LIMIT  = 40;
+  localparam int FAULT_ROUNDS = 8 * WB_PORTS;
+  localparam int CAUSE_CYCLES = 28500;
+  localparam int PASS_BUDGET  = (CAUSE_CYCLES - FAULT_ROUNDS * (ROUND_CYCLES + 1)) / (ROUND_CYCLES * DEPTH_TB);
+  localparam int CAUSE_PASSES = (PASS_BUDGET < PAIRS) ? PASS_BUDGET : PAIRS;
+
+  bit [CAUSE_KINDS-1:0]  kinds_seen      [DEPTH_TB][PAIRS];
+  bit                    mispredict_seen [DEPTH_TB][PAIRS];
+  bit [1:0]              fault_seen      [WB_PORTS];
+
+  // The pair moves by one a pass, one a bank and three a row. Eight
+  // consecutive entries then never need more than the two ports of a pair,
+  // across the wrap too, and the four partitions take one status entry on
+  // pairs two apart, so its four copies meet every pair from two passes on.
+  function automatic int cause_pair(int index, int pass);
+    return (index % NUM_BANKS + 3 * (index / NUM_BANKS) + pass) % PAIRS;
+  endfunction
+
+  // Port of the pair for all writes of a pass. Banks 6 and 7 share their
+  // row's pairs with banks 0 and 1, so they start on the other port.
+  function automatic int cause_side(int index, int pass);
+    return ((index % NUM_BANKS) / PAIRS + index / NUM_BANKS + pass) % 2;
+  endfunction
+
+  function automatic logic [7:0] kind_status(int kind);
+    return (kind == 0) ? status_of(CAUSE_NONE, 0) : near_mispredict_status(kind - 1);
+  endfunction
+
+  // Mispredict in the lap whose rounds end on the entry's bank
+  function automatic logic [7:0] pass_status(int index, int pass, int lap);
+    int turn;
+    turn = (index % NUM_BANKS - lap + NUM_BANKS) % NUM_BANKS;
+    if (turn == 0)
+      return status_of(CAUSE_MISPREDICT, 0);
+    return kind_status((turn - 1 + index / NUM_BANKS + pass) % CAUSE_KINDS);
+  endfunction
+
+  function automatic void record_cause(int index, int port, logic [7:0] status);
+    if (status[S_FAULT])
+      fault_seen[port][status[S_CAUSE_LSB +: CAUSE_W] == 6'h2A] = 1;
+    else if (status == status_of(CAUSE_MISPREDICT, 0))
+      mispredict_seen[index][port / 2] = 1;
+    else
+      for (int kind = 0; kind < CAUSE_KINDS; kind++)
+        if (status == kind_status(kind))
+          kinds_seen[index][port / 2][kind] = 1;
+  endfunction
+
+  // One round: groups from the tail up to the flush entry, which comes
+  // last, every entry completed in the cycle after its transfer. The
+  // redirect must name the flush entry at R.
+  task automatic cause_round(logic [7:0] statuses [$], int ports [$], output bit ok);
+    group_t             group;
+    bit [WB_PORTS-1:0]  taken;
+    logic [7:0]         flush_status;
+    logic [PC_W-1:0]    flush_pc;
+    longint             first;
+    longint             target;
+    longint             position;
+    longint             expected;
+    bit                 fault;
+    int                 count;
+    int                 size;
+    int                 last_size;
+    int                 offset;
+    int                 index;
+    int                 slot;
+    int                 flushes;
+    int                 waited;
+
+    ok           = 1;
+    count        = statuses.size();
+    first        = bench_tail;
+    target       = first + count - 1;
+    flush_status = statuses[count - 1];
+    fault        = flush_status[S_FAULT];
+
+    // Groups of up to eight, the first one short; two entries of one group
+    // on one pair take its two ports
+    offset = 0;
+    size   = count - WIDTH * ((count - 1) / WIDTH);
+    while (offset < count) begin
+      group = normal_group(size, 2, 2);
+      taken = '0;
+      for (int k = 0; k < size; k++) begin
+        group.delay[k] = 16'(HOLD);
+        if (taken[ports[offset + k]])
+          ports[offset + k] = ports[offset + k] ^ 1;
+        if (taken[ports[offset + k]]) begin
+          fail($sformatf("cause_paths: three entries of one group on pair %0d", ports[offset + k] / 2));
+          ok = 0;
+        end
+        taken[ports[offset + k]] = 1;
+      end
+      flush_pc  = group.payload[size - 1][F_PC_LSB +: PC_W];
+      last_size = size;
+      disp_queue.push_back(group);
+      offset += size;
+      size    = WIDTH;
+    end
+
+    // Completions
+    flushes  = flush_count;
+    expected = -1;
+    waited   = 0;
+    while (flush_count == flushes && waited < ROUND_LIMIT) begin
+      run_cycle();
+      waited++;
+      for (int k = 0; k < model.last_transfer_count; k++) begin
+        position = model.last_transfer_pos + k;
+        index    = int'(position % DEPTH_TB);
+        slot     = int'(position - first);
+        direct_wb(cycle + 1, ports[slot], index, statuses[slot]);
+        record_cause(index, ports[slot], statuses[slot]);
+        if (position == target)
+          expected = cycle + 6 + longint'(fault && last_size > 1);
+      end
+    end
+
+    // Redirect
+    index = int'(target % DEPTH_TB);
+    if (flush_count == flushes) begin
+      fail($sformatf("cause_paths: no redirect for cause %h fault %b at index %0d through port %0d",
+                     flush_status[S_CAUSE_LSB +: CAUSE_W], fault, index, ports[count - 1]));
+      ok = 0;
+      return;
+    end
+    if (walk_start != expected || redirect_index_seen !== INDEX_W'(index)
+        || redirect_cause_seen !== flush_status[S_CAUSE_LSB +: CAUSE_W] || redirect_pc_seen !== flush_pc) begin
+      fail($sformatf("cause_paths: redirect at %0d, index %0d, cause %h; expected %0d, %0d, %h, port %0d",
+                     walk_start, redirect_index_seen, redirect_cause_seen, expected, index,
+                     flush_status[S_CAUSE_LSB +: CAUSE_W], ports[count - 1]));
+      ok = 0;
+    end
+  endtask
+
+  task automatic test_cause_paths();
+    logic [7:0]   statuses [$];
+    int           ports [$];
+    longint       start;
+    longint       target;
+    longint       offset;
+    logic [5:0]   cause;
+    logic [5:0]   first_cause;
+    int           first_index;
+    logic [28:0]  first_pc;
+    int           index;
+    int           pass;
+    int           lap;
+    int           port;
+    int           size;
+    int           covered;
+    int           copies_covered;
+    int           fault_ports;
+    bit           any_copy;
+    bit           ok;
+
+    cycle_limit = CAUSE_PASSES * (ROUND_CYCLES * DEPTH_TB + NUM_BANKS) + FAULT_ROUNDS * (ROUND_CYCLES + 2) + 600;
+    quiet_knobs();
+    noise_pct  = 0;
+    bready_pct = 100;
+    rready_pct = 100;
+    for (int i = 0; i < DEPTH_TB; i++)
+      for (int q = 0; q < PAIRS; q++) begin
+        kinds_seen[i][q]      = '0;
+        mispredict_seen[i][q] = 0;
+      end
+    for (int p = 0; p < WB_PORTS; p++)
+      fault_seen[p] = '0;
+    first_cause = '0;
+    first_index = 0;
+    first_pc    = '0;
+    reset_both(5);
+
+    // Mispredict rounds, positions counted from the tail at the start
+    start = bench_tail;
+    ok    = 1;
+    for (int p = 0; p < CAUSE_PASSES && ok; p++) begin
+      for (int l = 0; l < NUM_BANKS && ok; l++)
+        for (int row = 0; row < ENTRIES_PER_BANK && ok; row++) begin
+          target = start + longint'(p * NUM_BANKS + l) * DEPTH_TB + longint'(row * NUM_BANKS + l);
+          statuses.delete();
+          ports.delete();
+          for (longint position = bench_tail; position <= target; position++) begin
+            offset = position - start;
+            pass   = int'(offset / (NUM_BANKS * DEPTH_TB));
+            lap    = int'(offset / DEPTH_TB) % NUM_BANKS;
+            index  = int'(position % DEPTH_TB);
+            statuses.push_back(pass_status(index, pass, lap));
+            ports.push_back(2 * cause_pair(index, pass) + cause_side(index, pass));
+            if ((pass_status(index, pass, lap) == status_of(CAUSE_MISPREDICT, 0)) != (position == target)) begin
+              fail($sformatf("cause_paths: round to %0d has a mispredict at position %0d", target, position));
+              ok = 0;
+            end
+          end
+          if (statuses.size() == 0 || statuses.size() > 2 * WIDTH) begin
+            fail($sformatf("cause_paths: round of %0d entries", statuses.size()));
+            ok = 0;
+          end
+          if (ok)
+            cause_round(statuses, ports, ok);
+        end
+      $display("cause_paths: pass %0d ends at cycle %0d", p, cycle);
+    end
+
+    // Fault rounds, each port with both causes
+    for (int round = 0; round < FAULT_ROUNDS && ok; round++) begin
+      size  = 1 + (3 * round) % WIDTH;
+      port  = round % WB_PORTS;
+      cause = ((round / WB_PORTS) % 2 == 0) ? 6'h15 : 6'h2A;
+      statuses.delete();
+      ports.delete();
+      for (int k = 0; k < size - 1; k++) begin
+        statuses.push_back(kind_status((round + k) % CAUSE_KINDS));
+        ports.push_back((port + 1 + k) % WB_PORTS);
+      end
+      statuses.push_back(status_of(cause, 1));
+      ports.push_back(port);
+      index = int'((bench_tail + size - 1) % DEPTH_TB);
+      cause_round(statuses, ports, ok);
+      if (round == 0) begin
+        first_cause = cause;
+        first_index = index;
+        first_pc    = redirect_pc_seen;
+      end
+    end
+    wait_empty(100);
+    if (ok)
+      check_fault_registers(1, 1, first_cause, first_index, first_pc);
+
+    // Coverage of the stimulus
+    covered        = 0;
+    copies_covered = 0;
+    fault_ports    = 0;
+    for (int i = 0; i < DEPTH_TB; i++)
+      for (int q = 0; q < PAIRS; q++)
+        covered += mispredict_seen[i][q] && kinds_seen[i][q] == '1;
+    for (int bank = 0; bank < BANKS_PER_PART; bank++)
+      for (int row = 0; row < ENTRIES_PER_BANK; row++)
+        for (int q = 0; q < PAIRS; q++) begin
+          any_copy = 0;
+          for (int part = 0; part < NUM_PARTITIONS; part++) begin
+            index     = row * NUM_BANKS + part * BANKS_PER_PART + bank;
+            any_copy |= mispredict_seen[index][q] && kinds_seen[index][q] == '1;
+          end
+          copies_covered += any_copy;
+        end
+    for (int p = 0; p < WB_PORTS; p++)
+      fault_ports += fault_seen[p] == 2'b11;
+    $display("cause_paths: %0d passes, %0d of %0d entry and pair combinations, %0d of %0d in the partition",
+             CAUSE_PASSES, covered, DEPTH_TB * PAIRS, copies_covered, BANKS_PER_PART * ENTRIES_PER_BANK * PAIRS);
+    $display("cause_paths: %0d of %0d ports with faults of both causes", fault_ports, WB_PORTS);
+    if (ok && covered != DEPTH_TB * CAUSE_PASSES)
+      fail($sformatf("cause_paths: %0d entry and pair combinations covered, expected %0d", covered,
+                     DEPTH_TB * CAUSE_PASSES));
+    if (ok && CAUSE_PASSES >= 2 && copies_covered != BANKS_PER_PART * ENTRIES_PER_BANK * PAIRS)
+      fail($sformatf("cause_paths: %0d partition entry and pair combinations covered, expected %0d", copies_covered,
+                     BANKS_PER_PART * ENTRIES_PER_BANK * PAIRS));
+    if (ok && fault_ports != WB_PORTS)
+      fail($sformatf("cause_paths: %0d ports with both fault causes, expected %0d", fault_ports, WB_PORTS));
+  endtask
+
+  // ==========================================================================
   // Run: AXI4-Lite registers
   // ==========================================================================
 
@@ -2690,6 +2976,9 @@ module fumarole_rob_tb;
     late_sent_reused = 0;
     dropped        = 0;
     flush_count    = 0;
+    redirect_cause_seen = '0;
+    redirect_index_seen = '0;
+    redirect_pc_seen    = '0;
     flush_first    = 0;
     flush_tail     = 0;
     disp_index_seen      = '0;
@@ -2748,18 +3037,19 @@ module fumarole_rob_tb;
     driver_started = 1;
 
     case (test_name)
-      "workload":   test_workload();
-      "fill":       test_fill();
-      "wrap":       test_wrap();
-      "resets":     test_resets();
-      "flush_late": test_flush_late();
-      "flush_busy": test_flush_busy();
-      "map_reset":  test_map_reset();
-      "events":     test_events();
-      "collide":    test_collide();
-      "axi":        test_axi();
-      "entries":    test_entries();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "fill":        test_fill();
+      "wrap":        test_wrap();
+      "resets":      test_resets();
+      "flush_late":  test_flush_late();
+      "flush_busy":  test_flush_busy();
+      "map_reset":   test_map_reset();
+      "events":      test_events();
+      "collide":     test_collide();
+      "axi":         test_axi();
+      "entries":     test_entries();
+      "cause_paths": test_cause_paths();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (!armed)
       fail("checks never armed");
