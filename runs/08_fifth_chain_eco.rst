@@ -2,9 +2,9 @@
 .. 08_fifth_chain_eco.rst: fifth commit chain, ECO stage, sign-off
 .. ============================================================================
 
-======================================================
-Runs 9 and 10: fifth commit chain, ECO stage, sign-off
-======================================================
+==========================================================
+Runs 9 to 12: fifth commit chain, ECO stage, sign-off
+==========================================================
 
 Revision B's scan flops were counted for every level before the pins
 freeze (specification section 6.3). With the spare stage and the parity
@@ -118,3 +118,28 @@ mutants caught, all        29 of 30    30 of 30    29 of 30
 mutants caught, control    20 of 20    20 of 20    20 of 20
 verdict                    PASS        PASS        PASS
 =========================  ==========  ==========  ============
+
+Run 11 is ``make signoff`` in a clean clone of commit bfe066c, with an
+empty build folder: synthesis, every layout stage with the ECO stage, the
+views, the sign-off command on each level and the own checks, in 68
+minutes. It reproduced run 10's layouts and figures exactly, and every
+level and every own check passed. The lock item is not applicable there,
+because the clone has no locked limits beside it to compare with; run 10,
+in the project's own folder, passed it.
+
+::
+
+   SIGNOFF PASS rob_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS rob_commit: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS fumarole_rob: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat: 5_final func fast setup WNS 93.3 ps TNS 0.0 ps, hold WNS 4.0 ps TNS 0.0 ps
+   check_layout: PASS
+   SCAN SHIFT PASS
+   RESET CHECK PASS
+
+Commit 228a34c then added the bench run ``cause_paths`` for the surviving
+``rob_bank`` mutant. It changes only the testbench, so run 12 repeated the
+checks that read it (lock, design, bench, coverage, netlist simulation and
+mutants) at every level rather than the whole runs. All passed. ``rob_bank``
+now catches 30 of 30 mutants, ``rob_commit`` 30 of 30, and the top 29 of 30,
+the clock-gate inversion of map row 59 surviving as before.

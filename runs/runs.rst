@@ -247,6 +247,36 @@ router's violation count; a dash marks a stage the run did not reach.
      - 0
      - 0
      - 23,659
+   * - 11
+     - bfe066c
+     - rob_bank
+     - sign-off
+     - +61.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,622
+   * - 11
+     - bfe066c
+     - rob_commit
+     - sign-off
+     - +14.5
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 1,562
+   * - 11
+     - bfe066c
+     - fumarole_rob
+     - sign-off
+     - +56.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 23,659
 
 Synthesis slack is the synthesis tool's own timing with ideal clocks. Area
 at the top includes the partitions as blocks. Run 2's flat row times the
@@ -256,4 +286,5 @@ come from the flow's own extraction of the final database, and run 4's
 from sign-off's extraction of the same layouts. The flat rows of runs 7 and
 8 are the project's own flat timing of the final netlists of all three
 levels with their extracted parasitics; their hold is at FF. So is run 9's,
-on the layouts that run 10 signed off.
+on the layouts that run 10 signed off. Run 11 is ``make signoff`` from a
+clean clone, which rebuilt the same layouts.

@@ -11,15 +11,15 @@ control and fault capture.
 
 ![Routed top level: bank partitions (blue) around the commit column, SRAMs (dark), top-level cells (orange), top-level wiring and the process-monitor keep-out (hatched)](runs/fumarole_rob_route.png)
 
-**Status: revision A signed off.** Every level gives SIGNOFF PASS in the
-whole sign-off runs of run 10 (`runs/08_fifth_chain_eco.rst`): the
-partitions at commit 0507ee0 and the top at commit 9af03d6, on layouts
-built by `make layout` at commit b2d458c. The project's own checks (flat
-timing, clock report, scan shift, reset check, layout and floorplan
-checks) pass on the same layouts. The list in `signoff/pending` is empty.
-The levels were built and signed off one command at a time, not by one
-`make signoff` from a clean checkout. Revision B is specified (section 11
-of `doc/spec.rst`) and not yet built.
+**Status: revision A signed off.** `make signoff` in a clean clone of
+commit bfe066c rebuilt every level to GDS and gave SIGNOFF PASS at every
+level, and the project's own checks (flat timing, clock report, scan shift,
+reset check, layout and floorplan checks) passed on the same layouts (run
+11, `runs/08_fifth_chain_eco.rst`). The later bench run `cause_paths`
+(commit 228a34c) was checked by the bench, simulation and mutant items of
+every level (run 12), not by a whole run. The list in `signoff/pending` is
+empty. Revision B is specified (section 11 of `doc/spec.rst`) and not yet
+built.
 
 ## Targets and results
 
@@ -44,8 +44,8 @@ and 8 ps (hold) of uncertainty.
 | Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% top | 10 |
 | Layers | partitions M6, top M7, M8-M9 power | held | 9 |
 | Coverage | 90% lines and branches | 100% and 100% | 10 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 bank, 30 and 20 commit, 29 and 20 top | 10 |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | 10 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 bank, 30 and 20 commit, 29 and 20 top | 12 |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | 10, 11 |
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates.
