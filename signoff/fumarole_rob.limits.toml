@@ -85,3 +85,10 @@ min = 7900
 [[goal]]
 figure = "bench_retire_latency_cycles"
 max = 5
+
+# Outline frozen at RTL freeze: 301.104 x 150.552 um, 2:1, channels of at most 12 um
+
+[[goal]]
+figure = "die_area_um2"
+min = 45331.7
+max = 45331.9

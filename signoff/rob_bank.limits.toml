@@ -25,3 +25,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline frozen at RTL freeze: 105.432 x 45.384 um, 51% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 4784.9
+max = 4785.0

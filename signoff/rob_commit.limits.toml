@@ -22,3 +22,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline frozen at RTL freeze: 28.968 x 101.592 um, 49% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 2942.9
+max = 2943.0
