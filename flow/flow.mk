@@ -143,6 +143,7 @@ define pnr_views
 views-$(1): $(PNR_DIR)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(PNR_DIR)/$(1)/$(1)_$(corner).lib)
 
 $(PNR_DIR)/$(1)/views.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
 $(PNR_DIR)/$(1)/$(1)_%.lib: $(PNR_DIR)/$(1)/5_final.odb $(PNR_DIR)/$(1)/views.sdc flow/views.tcl
