@@ -15,7 +15,24 @@ include tools/tools.mk
 
 LEVELS     := rob_bank rob_commit fumarole_rob
 PARTITIONS := rob_bank rob_commit
-RTL        := rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Revision
+# Revision A builds from the checkout into build/. Revision B builds from a
+# copy of the checkout with the patches in eco/revb applied, into build/b,
+# and takes its outlines, pins and macro places from revision A's layouts.
+REV ?= a
+ifeq ($(REV),b)
+SOURCE_DIR := build/b/src/
+BUILD_DIR  := build/b
+FROZEN_DIR := build/pnr
+else
+SOURCE_DIR :=
+BUILD_DIR  := build
+FROZEN_DIR :=
+endif
+
+RTL        := $(SOURCE_DIR)rtl/rob_pkg.sv \
+              $(filter-out $(SOURCE_DIR)rtl/rob_pkg.sv,$(sort $(wildcard $(SOURCE_DIR)rtl/*.sv)))
 
 # The top is built with its partitions as black boxes
 BOXES_fumarole_rob  := $(PARTITIONS)
@@ -49,8 +66,8 @@ RC_FILE      := $(PLATFORM_DIR)/setRC.tcl
 # ----------------------------------------------------------------------------
 
 # The placed netlist of rob_bank, PLACED_NETLIST, comes from flow/flow.mk
-SYNTH_DIR := build/synth
-EQ_DIR    := build/eq
+SYNTH_DIR := $(BUILD_DIR)/synth
+EQ_DIR    := $(BUILD_DIR)/eq
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -169,6 +186,39 @@ scan-shift:
 # No unknown control output after reset, in the RTL and the netlist
 reset-check:
 	SIM_CHECK='$(SIM_CHECK)' tclsh scripts/reset_check.tcl
+
+# ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+
+.PHONY: revb-source layout-b
+
+# The copy of the checkout with revision B's patches applied. Its design
+# files are rewritten to name the copy's sources from the checkout's root,
+# where the sign-off configurations of revision B are run.
+REVB_PATCHES := $(sort $(wildcard eco/revb/*.patch))
+REVB_TREE    := rtl tb models designs
+REVB_INPUTS  := $(sort $(wildcard $(addsuffix /*,$(REVB_TREE))))
+
+revb-source: build/b/src/applied
+
+build/b/src.sha: FORCE
+	$(call stamp,$(REVB_PATCHES) $(REVB_INPUTS),$(REVB_TREE))
+
+build/b/src/applied: build/b/src.sha
+	rm -rf build/b/src build/b/designs
+	mkdir -p build/b/src build/b/designs
+	cp -r $(REVB_TREE) build/b/src/
+	test -n "$(REVB_PATCHES)"
+	for patch in $(REVB_PATCHES); do patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d build/b/src < $$patch; done
+	for design in build/b/src/designs/*.json; do \
+	  sed -E 's#"(rtl|tb|models)/#"build/b/src/\1/#g' $$design > build/b/designs/$$(basename $$design); \
+	done
+	touch $@
+
+# Revision B's layouts, from revision A's final ones
+layout-b: layout build/b/src/applied
+	$(MAKE) REV=b layout
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -2,7 +2,7 @@
 # flow.mk: layout stages, partition views and GDS of every level
 # ============================================================================
 
-PNR_DIR      := build/pnr
+PNR_DIR      := $(BUILD_DIR)/pnr
 PYTHON       ?= python3
 
 # The equivalence target proves the placed bank partition
@@ -21,9 +21,19 @@ VIEWS_fumarole_rob := $(foreach part,$(PARTITIONS),$(PNR_DIR)/$(part)/$(part).le
                         $(foreach corner,$(CORNERS),$(PNR_DIR)/$(part)/$(part)_$(corner).lib))
 STEMS_fumarole_rob := $(foreach part,$(PARTITIONS),$(PNR_DIR)/$(part)/$(part))
 
+# Revision B's floorplan keeps the outline, pins and macro places of
+# revision A's final layout of the level
+ifeq ($(REV),b)
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan_frozen.tcl
+$(foreach level,$(LEVELS),$(eval FROZEN_INPUTS_$(level) := $(FROZEN_DIR)/$(level)/5_final.def))
+else
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl
+endif
+
 # $(call pnr_env,level) is the environment that the stage scripts read
 pnr_env = PLATFORM_DIR=$(PLATFORM_DIR) \
   LEVEL=$(1) \
+  FROZEN_DEF=$(FROZEN_INPUTS_$(1)) \
   RESULTS=$(PNR_DIR)/$(1) \
   THREADS=$(THREADS) \
   NETLIST=$(SYNTH_DIR)/$(1)/netlist.v \
@@ -48,12 +58,12 @@ floorplan-$(1): $(PNR_DIR)/$(1)/1_floorplan.odb
 place-$(1): $(PNR_DIR)/$(1)/2_place.odb
 check-floorplan-$(1): $(PNR_DIR)/$(1)/check_floorplan.pass
 
-$(PNR_DIR)/$(1)/1_floorplan.sha: FORCE $(SYNTH_DIR)/$(1)/netlist.v $(VIEWS_$(1))
+$(PNR_DIR)/$(1)/1_floorplan.sha: FORCE $(SYNTH_DIR)/$(1)/netlist.v $(VIEWS_$(1)) $(FROZEN_INPUTS_$(1))
 	$$(call stamp,$(SYNTH_DIR)/$(1)/netlist.v constraints/$(1).func.sdc $(VIEWS_$(1)) \
-	  flow/floorplan.tcl flow/settings/$(1).tcl $(FLOW_COMMON),$(1) $(THREADS))
+	  $(FLOORPLAN_SCRIPTS) $(FROZEN_INPUTS_$(1)) flow/settings/$(1).tcl $(FLOW_COMMON),$(1) $(THREADS))
 
 $(PNR_DIR)/$(1)/1_floorplan.odb: $(PNR_DIR)/$(1)/1_floorplan.sha
-	$$(call pnr_run,$(1),flow/floorplan.tcl,$(PNR_DIR)/$(1)/1_floorplan.log)
+	$$(call pnr_run,$(1),$(lastword $(FLOORPLAN_SCRIPTS)),$(PNR_DIR)/$(1)/1_floorplan.log)
 
 $(PNR_DIR)/$(1)/2_place.sha: FORCE $(PNR_DIR)/$(1)/1_floorplan.odb
 	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb flow/place.tcl flow/settings/$(1).tcl $(FLOW_COMMON),$(1))
