@@ -181,11 +181,11 @@ ci:
 # Scan shift through every chain of each level's latest netlist; CI gives
 # SCAN_ARGS=levels=rob_bank, the only level that it places
 scan-shift:
-	SIM_CHECK='$(SIM_CHECK)' tclsh scripts/scan_shift.tcl $(SCAN_ARGS)
+	SIM_CHECK='$(SIM_CHECK)' BUILD_DIR=$(BUILD_DIR) tclsh scripts/scan_shift.tcl $(SCAN_ARGS)
 
 # No unknown control output after reset, in the RTL and the netlist
 reset-check:
-	SIM_CHECK='$(SIM_CHECK)' tclsh scripts/reset_check.tcl
+	SIM_CHECK='$(SIM_CHECK)' BUILD_DIR=$(BUILD_DIR) SOURCE_DIR=$(SOURCE_DIR) tclsh scripts/reset_check.tcl
 
 # ----------------------------------------------------------------------------
 # Revision B
@@ -224,13 +224,21 @@ layout-b: layout build/b/src/applied
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff signoff-revision
 
-# Every level to GDS, then the sign-off command on each, partitions first,
-# one at a time, and the project's own checks on the same layouts
-signoff: layout
-	signoff run signoff/rob_bank.toml
-	signoff run signoff/rob_commit.toml
-	signoff run signoff/fumarole_rob.toml
+# Both revisions, revision A first, since revision B starts from its layouts
+signoff:
+	$(MAKE) REV=a signoff-revision
+	$(MAKE) revb-source
+	$(MAKE) REV=b signoff-revision
+
+# Every level of one revision to GDS, then the sign-off command on each,
+# partitions first, one at a time, and the project's own checks on the same
+# layouts
+SIGNOFF_CONFIGS_a := $(foreach level,$(LEVELS),signoff/$(level).toml)
+SIGNOFF_CONFIGS_b := $(foreach level,$(LEVELS),signoff/b/$(level).toml)
+
+signoff-revision: layout
+	$(foreach config,$(SIGNOFF_CONFIGS_$(REV)),signoff run $(config) &&) true
 	$(MAKE) flat-timing clock-report check-layout scan-shift reset-check
 	$(foreach level,$(LEVELS),$(MAKE) check-floorplan-$(level) &&) true

@@ -3,11 +3,12 @@
 # ============================================================================
 
 set root       [file normalize [file join [file dirname [info script]] ..]]
-set pnr_dir    [file join $root build pnr]
-set out_dir    [file join $root build reset_check]
+set build_dir  [file join $root [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "build"}]]
+set pnr_dir    [file join $build_dir pnr]
+set out_dir    [file join $build_dir reset_check]
 set flow_home  [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
 set cell_dir   [file join $flow_home platforms asap7 verilog stdcell]
-set rtl_dir    [file join $root rtl]
+set rtl_dir    [file join $root [expr {[info exists env(SOURCE_DIR)] ? $env(SOURCE_DIR) : ""}] rtl]
 set time_limit 600
 set failures   0
 
@@ -103,7 +104,7 @@ proc latest_netlist {level} {
   }
   set placed [file join $pnr_dir $level 2_place.v]
   if {![file exists $placed]} {
-    return [file join $root build synth $level netlist.v]
+    return [file join $build_dir synth $level netlist.v]
   }
   foreach stage {5_final 4_route 3_cts 2_place} {
     set path [file join $pnr_dir $level $stage.v]

@@ -3,8 +3,9 @@
 # ============================================================================
 
 set root       [file normalize [file join [file dirname [info script]] ..]]
-set pnr_dir    [file join $root build pnr]
-set out_dir    [file join $root build scan_shift]
+set build_dir  [file join $root [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "build"}]]
+set pnr_dir    [file join $build_dir pnr]
+set out_dir    [file join $build_dir scan_shift]
 set flow_home  [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
 set cell_dir   [file join $flow_home platforms asap7 verilog stdcell]
 set time_limit 600
