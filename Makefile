@@ -86,6 +86,7 @@ endef
 FORCE:
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
