@@ -433,10 +433,10 @@ Offset   Name          Access  Dom.  Fields
 0x018    FAULT_PC      RO      core  [28:0] pc_offset
 0x01C    RETIRED       RO      core  micro-ops retired since reset,
                                      modulo 2^32
-0x020    MC_STATUS     RO      core  reserved for revision B, reads 0
-0x024    MC_INFO       RO      core  reserved for revision B, reads 0
-0x028    MC_PC         RO      core  reserved for revision B, reads 0
-0x02C    MC_COUNT      RO      core  reserved for revision B, reads 0
+0x020    MC_STATUS     RO      core  reads 0 in A; section 7.3 in B
+0x024    MC_INFO       RO      core  reads 0 in A; section 7.3 in B
+0x028    MC_PC         RO      core  reads 0 in A; section 7.3 in B
+0x02C    MC_COUNT      RO      core  reads 0 in A; section 7.3 in B
 =======  ============  ======  ====  ======================================
 
 Fault capture records a flush caused by an entry with a fault (not a
@@ -456,3 +456,80 @@ Flushed entries leave it at the end of the walk, so it reads 0 from cycle
 RETIRED counts micro-ops retired on the retire ports, walk cycles excluded.
 A core register read through AXI shows its value at most three ``clk``
 cycles before the read transfer.
+
+7 Revision B
+============
+
+Revision B keeps every port, pin and register offset of revision A. This
+section gives what differs at the ports and registers. Everything not named
+here is as in sections 1 to 6.
+
+7.1 Retire timing
+-----------------
+
+Revision B holds each retiring group for one more stage, in which the word
+parity of every slot is checked (specification section 11.3). Every retire
+output, free-list output and flush therefore leaves one cycle later than in
+revision A. The table below lists the changed cycles.
+
+==========================================  ==============  ==============
+Event                                       Revision A      Revision B
+==========================================  ==============  ==============
+completion at the head to its retire        4 cycles        5 cycles
+retire ports show the group of cycle ``F``  ``F+2``         ``F+3``
+``redir_valid``, cycle ``R``                ``F+3``         ``F+4``
+==========================================  ==============  ==============
+
+Every rule that is given relative to ``R`` is unchanged: the walk in cycles
+``R`` to ``R+7``, ``disp_ready`` low from ``R`` to ``R+7``, every group
+transferred up to ``R-1`` flushed, and the bound of ``R+8`` on the
+writeback of a flushed micro-op. No entry retires from cycle ``F+1`` on,
+until the walk ends. The ID register reads revision 8'h0B.
+
+7.2 Machine checks
+------------------
+
+A machine check is a parity error found at retire. It flushes the buffer
+as a fault does, with one of the two causes below, and is recorded in
+FAULT_* as any fault flush is.
+
+======  ==================  ===============================================
+Cause   Error               Outcome
+======  ==================  ===============================================
+6'h30   word parity         the failing slot and every younger slot of its
+                            group do not retire, the older slots do; the
+                            flush names the failing entry
+6'h31   status parity       the entry stops its group and, in slot 0,
+                            flushes with its own index
+======  ==================  ===============================================
+
+A word parity error leaves no retire output, no free-list output and no
+map update for the failing slot or any younger slot of its group. The two
+groups that follow it are squashed. Where one group holds both kinds of
+error, the error of the older slot is reported. The map walk after a
+machine check drives the map of every retire up to the last retired slot.
+The execution cluster must never send cause 6'h30 to 6'h3F on a writeback;
+a fault with such a cause would be counted as a machine check.
+
+7.3 Machine-check registers
+---------------------------
+
+The registers below record the first machine check after a core reset and
+count every one. They are held in the ``clk`` domain, reset by ``rst_n``,
+and are read only. They ignore CTRL.capture_enable and have no clear: only
+``rst_n`` clears them. The table below gives their fields.
+
+=======  ============  ====================================================
+Offset   Name          Fields
+=======  ============  ====================================================
+0x020    MC_STATUS     [0] valid: a machine check has been recorded
+0x024    MC_INFO       [5:0] cause (6'h30 or 6'h31, 0 while not valid),
+                       [10:8] slot of the failing entry in its group,
+                       [14:12] bank (index bits 2:0), [24:16] index
+0x028    MC_PC         [28:0] pc_offset of the failing entry
+0x02C    MC_COUNT      machine checks since reset, modulo 2^32
+=======  ============  ====================================================
+
+MC_STATUS, MC_INFO and MC_PC keep the first event until ``rst_n``, and
+MC_COUNT counts every later one too. Each reflects a machine check no later
+than cycle ``R+2``, as FAULT_* does.
