@@ -368,7 +368,7 @@ Ports                               Direction   Clock  Budget  Edge
 ``scan_in``, ``scan_out``           in and out  both   500 ps  south
 ==================================  ==========  =====  ======  =====
 
-Chains 26 and 27 are timed on ``aclk`` and the others on ``clk``. The scan
+Chains 27 and 28 are timed on ``aclk`` and the others on ``clk``. The scan
 ports are idle in functional mode. ``rst_n`` and ``aresetn`` reach only the
 clear pins of their synchronizers, which is bounded to 500 ps from the pin,
 and have no hold check. Every port is driven by BUFx2_ASAP7_75t_R and loaded
@@ -685,6 +685,34 @@ top             301.104 x 150.552    299.916 x 149.040    --         --
 
 The scan chains keep their count in revision B, with room for its flops at
 every level (section 6.3).
+
+10.3 Freeze
+-----------
+
+Revision A's RTL is frozen at commit bfe066c, the commit that passed
+sign-off at every level (runs 10 and 11). The outlines of section 10.2 are
+frozen with it, and the locked limits of every level hold each one as a
+bound on the die area. The table below gives the frozen outlines and how
+each was found.
+
+==============  ===================  =================================================
+Level           Die (um)             Derivation
+==============  ===================  =================================================
+``rob_bank``    105.432 x 45.384     one SRAM's height with its rows; width from the
+                                     synthesized area at 51% utilization, in steps of
+                                     0.432 um that keep mirrored pins on track
+``rob_commit``  28.968 x 101.592     height of a bank pair and the 10.824 um channel
+                                     between them; width from the synthesized area at
+                                     49% utilization
+top             301.104 x 150.552    2:1, the partitions with channels of 6.0 and
+                                     10.8 um, and the north and south strips
+==============  ===================  =================================================
+
+From the freeze on, a change to ``rtl/`` needs a reason from a sign-off
+report, a review finding or a failing test. The reason is written in the
+commit and in the run record, and the layouts of every level are then built
+and signed off again. Revision B's changes never enter ``rtl/``; they are
+the patches in ``eco/revb`` (section 11).
 
 11 Revision B
 =============
