@@ -9,63 +9,405 @@ Integration notes
 1 Block
 =======
 
-``fumarole_rob`` is a hard block of 301.104 x 150.552 um in ASAP7, placed
-once in each core. Its ports and behaviour are given in ``interface.rst``
-and its organization in ``spec.rst``. Inside it, four copies of the bank
+``fumarole_rob`` is the reorder buffer and eight-wide retire slice of one
+core, a hard block of 301.104 x 150.552 um in ASAP7 that runs at 900 MHz.
+It is placed once in each core. Inside it, four copies of the bank
 partition ``rob_bank`` and one commit partition ``rob_commit`` are hard
-blocks of their own, and the core never connects to them directly.
+blocks themselves, and the core connects only to the top level. The ports,
+registers and behaviour are specified in the Fumarole-ROB interface
+specification, and the organization, floorplan and budgets in the
+Fumarole-ROB specification. Each figure below names the run that produced
+it, as numbered in the run records in ``runs/``. Revision A passed sign-off
+at all three levels in run 10, and again in run 11, a rebuild from a clean
+checkout. Revision B (section 12) has not been built yet.
 
 2 Hand-off views
 ================
 
-The Makefile builds the hand-off views of each level from the committed
-sources (``make layout``). The table below lists them.
+``make handoff`` builds the views of each level from its routed database
+into ``build/handoff/LEVEL/``, where LEVEL is ``fumarole_rob``,
+``rob_bank`` or ``rob_commit``, and builds the layouts first where they are
+missing or out of date. The core needs only the top's views, and those of
+the partitions serve analysis inside the block. The table below lists the
+files of one level.
 
-============================  =============================================
-View                          File
-============================  =============================================
-GDS                           ``build/pnr/LEVEL/5_final.gds``
-routed netlist                ``build/pnr/LEVEL/5_final.v``
-routed DEF and database       ``build/pnr/LEVEL/5_final.def``, ``.odb``
-parasitics (SPEF)             ``build/pnr/LEVEL/5_final.spef``
-constraints by mode           ``constraints/LEVEL.MODE.sdc``
-partition abstracts           ``build/pnr/PARTITION/PARTITION.lef``
-partition timing views        ``build/pnr/PARTITION/PARTITION_CORNER.lib``
-                              (slow, typical, fast)
-pin order                     ``build/pnr/LEVEL/pin_order.csv``
-                              (``make pin-order``)
-============================  =============================================
+==============  ========================  ==========================================
+View            File                      Content
+==============  ========================  ==========================================
+layout          ``LEVEL.gds``             routed layout, the partitions' layouts
+                                          merged into the top's
+netlist         ``LEVEL.v``               routed, with clock trees, scan chains and
+                                          port buffers
+constraints     ``LEVEL.func.sdc``,       functional and scan shift modes
+                ``LEVEL.shift.sdc``
+parasitics      ``LEVEL_CORNER.spef``     one file for each corner of section 3
+timing          ``LEVEL_CORNER.lib``      Liberty for each corner, functional mode
+abstract        ``LEVEL.lef``             outline, signal and supply pins,
+                                          obstructions, keep-out
+abstract check  ``abstract.pass``         the abstract matches the routed DEF
+pin order       ``pin_order.csv``         edge, position, name, direction, layer
+                                          and place of each signal pin
+==============  ========================  ==========================================
 
-3 Clocks and resets
-===================
+The top's netlist instantiates ``rob_bank`` and ``rob_commit``, whose
+netlists are in the partitions' folders. ``make handoff-commit`` copies the
+top's abstract, its three Liberty files and the pin order of each level
+into ``views/LEVEL/`` in the repository. ``make liberty-check`` fails if the
+top's Liberty differs by more than 5 ps from flat timing of the three
+routed netlists at the slow or fast corner. Revision B is built with ``make
+layout-b`` and then ``make REV=b handoff`` into ``build/b/handoff/LEVEL/``,
+and its committed copies go to ``views/b/LEVEL/``.
 
-``aclk`` must be divided from ``clk`` by two in the core's clock unit, with
-every rising edge of ``aclk`` on a rising edge of ``clk``, and both must
-reach the block's pins with the same insertion delay. The block times the
-two as related clocks. In shift mode both pins carry the 100 MHz scan
-clock.
-
-``rst_n`` and ``aresetn`` may be asserted at any time and are synchronized
-inside the block. Each may be asserted alone; section 5 of
-``interface.rst`` states what each does.
-
-4 Test
-======
-
-Scan has 29 chains of at most 400 flops, each inside one level and one
-clock domain. ``spec.rst`` section 6.3 gives the bit of ``scan_in`` and
-``scan_out`` that serves each chain. The chains are stitched from the
-placement, so their order is written to ``build/pnr/LEVEL/scan_chains.txt``
-at every build. ``scan_en`` and ``scan_mode`` must be 0 in functional mode.
-The scan flops of ASAP7 have only an inverted output, so each chain may
-invert the data that it shifts.
-
-5 Floorplan constraints
+3 Corners and libraries
 =======================
 
-Pins sit on the edges of their interfaces: dispatch, retire and free list
-north, writeback west, redirect east, AXI4-Lite, clocks, resets and scan
-south. The top routes signals up to M7 and carries power on M7 to M9; M8
-and M9 carry no signal. The 25 x 25 um process-monitor site is inside the
-block's outline, in the south strip toward the east side, and must stay
-free of cells and of routing on M1 to M4 at the core level as well.
+The block was implemented and signed off at the three corners below.
+Synthesis and placement use the slow corner alone, clock tree, routing and
+repair the slow and fast corners, and the views each corner separately.
+
+=========  =====  ======  =====  ============================================
+Corner     Cells  Supply  Temp.  Use
+=========  =====  ======  =====  ============================================
+slow       SS     0.63 V  100 C  setup and hold, synthesis, abstract
+typical    TT     0.70 V  25 C   power, static drop, clock-pin slew
+fast       FF     0.77 V  0 C    setup and hold
+=========  =====  ======  =====  ============================================
+
+The table below gives the platform files that the views were built with.
+``C`` stands for SS, TT or FF, and ``VT`` for RVT, LVT and SLVT, all three
+of which are used.
+
+================  ===========================================================
+Data              Files of the ASAP7 platform
+================  ===========================================================
+cell timing       ``asap7sc7p5t_{AO,OA,SIMPLE}_VT_C_nldm_211120``,
+                  ``asap7sc7p5t_INVBUF_VT_C_nldm_220122``,
+                  ``asap7sc7p5t_SEQ_VT_C_nldm_220123``
+SRAM timing       ``fakeregfile_64x64.lib``, typical only (0.7 V, 25 C), at
+                  all corners with a 10% derate
+partitions        ``rob_bank_C.lib`` and ``rob_commit_C.lib``, at the top
+abstracts         ``asap7_tech_1x_201209.lef``, ``fakeregfile_64x64.lef``,
+                  ``asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef``
+cell layouts      ``asap7sc7p5t_28_{R,L,SL}_220121a.gds``
+extraction        ``rcx_patterns.rules``
+================  ===========================================================
+
+Sign-off pairs the slow corner with maximum RC and the fast corner with
+minimum RC, but the ASAP7 platform has a single set of extraction rules, so
+the three parasitics files of a level hold the same extraction. The
+Liberty files are written from the functional constraints and carry the
+clock insertion delay in their arcs. Their setup and hold values include
+the block's 5% on-chip variation, and their clock to output arcs do not, so
+the block's instance must be derated as every other cell.
+
+4 Clocks
+========
+
+The block has two clocks, both on pins at the south edge. The table below
+lists them.
+
+=====  =========  ========  ==========  ======================================
+Clock  Frequency  Period    Shift mode  Domain
+=====  =========  ========  ==========  ======================================
+clk    900 MHz    1,111 ps  100 MHz     all logic except the AXI4-Lite slave
+aclk   450 MHz    2,222 ps  100 MHz     AXI4-Lite slave, CTRL and SCRATCH
+=====  =========  ========  ==========  ======================================
+
+The core's clock unit must divide ``aclk`` from ``clk`` by two at a 50%
+duty cycle, so that each rising edge of ``aclk`` falls on a rising edge of
+``clk``. The constraints put both rising edges at time zero at the pins,
+which must therefore see them in phase. Skew between the two pins adds to
+the 33 ps of setup and 8 ps of hold uncertainty of the paths between the
+domains, and the block keeps no other margin for it. Paths from ``aclk`` to
+``clk`` registers get one ``clk`` period.
+
+Both trees are built to one insertion delay inside the block. In run 8 the
+top's ``clk`` tree was 395 ps deep at SS, and the mean arrival of ``aclk``
+lay 22.3 ps (SS) and 25.9 ps (FF) from that of ``clk``. Run 10 recorded no
+clock figures, and the clock report passed again on run 11's layouts.
+
+5 Resets
+========
+
+Each reset asserts asynchronously at any time, alone or with the other, and
+is released through a two-flop synchronizer in its own domain. The table
+below summarizes them, and section 5 of the interface specification gives
+their full effect.
+
+========  =====  ==========================================================
+Reset     Clock  Effect when asserted alone
+========  =====  ==========================================================
+rst_n     clk    buffer emptied, committed map set to ``a -> a``, fault
+                 capture and retire count cleared, AXI slave still running
+aresetn   aclk   AXI transfers ended, CTRL and SCRATCH reset, buffer still
+                 running
+========  =====  ==========================================================
+
+No port of a domain accepts a transfer or presents a response from the
+cycle in which its reset pin falls until the release. If ``e1`` is the
+first rising edge at which the reset pin is high, the ready outputs are
+high from edge ``e2`` and the first transfer can take place at ``e3``. The
+clock must run through the release, because the logic behind the
+synchronizer resets synchronously. The release may be asynchronous. In
+shift mode ``scan_mode`` holds the synchronizers' clears off, and the reset
+pins reach no register.
+
+6 Port budgets
+==============
+
+The top's functional constraints set the budgets below, timed at SS with
+5% OCV and 33 ps of setup and 8 ps of hold uncertainty. Each budget counts
+from the mean clock arrival at the block's registers of its clock. For an
+input it is the time that the core may take after that edge to bring the
+signal to the pin, and for an output the time that the core needs after the
+pin, its setup included. The block keeps the rest of the period less the
+uncertainty. Minimum delays are zero, so the block holds inputs that change
+right at the edge, and its outputs do not change before it. Sign-off drives
+the inputs with BUFx2_ASAP7_75t_R and loads the outputs with 4 fF, and
+each port meets a buffer inside the block.
+
+Dispatch is on the north edge, on ``clk``, with the budgets below.
+
+=================================  =========  ==========  ===========
+Ports                              Direction  Core (ps)   Block (ps)
+=================================  =========  ==========  ===========
+disp_valid, disp_payload           in         420         658
+disp_ready, disp_index             out        500         578
+=================================  =========  ==========  ===========
+
+Writeback is on the west edge, on ``clk``, with the longest input budget
+because the execution cluster is far.
+
+=================================  =========  ==========  ===========
+Ports                              Direction  Core (ps)   Block (ps)
+=================================  =========  ==========  ===========
+wb_valid, wb_index, wb_status      in         600         478
+=================================  =========  ==========  ===========
+
+Retire and free-list outputs leave the north edge above the commit column,
+on ``clk``, from registers, with the budgets below.
+
+=================================  =========  ==========  ===========
+Ports                              Direction  Core (ps)   Block (ps)
+=================================  =========  ==========  ===========
+``ret_*`` (eight ports)            out        500         578
+fl_valid, fl_preg                  out        500         578
+=================================  =========  ==========  ===========
+
+Redirect outputs leave the east edge toward the front end, on ``clk``, from
+registers, with the budget below.
+
+=================================  =========  ==========  ===========
+Ports                              Direction  Core (ps)   Block (ps)
+=================================  =========  ==========  ===========
+``redir_*`` (four ports)           out        580         498
+=================================  =========  ==========  ===========
+
+The AXI4-Lite slave is on the south edge, on ``aclk``. The table below
+gives its budgets against the 2,222 ps period.
+
+=================================  =========  ==========  ===========
+Ports                              Direction  Core (ps)   Block (ps)
+=================================  =========  ==========  ===========
+``axi_*`` inputs (nine ports)      in         1,000       1,189
+``axi_*`` outputs (eight ports)    out        1,000       1,189
+=================================  =========  ==========  ===========
+
+Resets and test ports are on the south edge. The table below gives their
+constraints. The reset paths have no hold check.
+
+=================================  =====  =====  =================================
+Ports                              Dir    Clock  Constraint
+=================================  =====  =====  =================================
+rst_n, aresetn                     in     --     500 ps to the synchronizer
+scan_en, scan_mode                 in     --     0 functional, 1 shift mode
+scan_in[26:0], scan_out[26:0]      both   clk    500 ps in functional mode
+scan_in[28:27], scan_out[28:27]    both   aclk   500 ps in functional mode
+all ports, shift mode              both   both   4,000 ps of the 10 ns period
+=================================  =====  =====  =================================
+
+7 Floorplan and pins
+====================
+
+The pins sit on the edge of their interface. The table below gives the
+edges and the pin layers. The place of each of the 1,353 signal pins is in
+``pin_order.csv``.
+
+=====  ==============================================================  ========
+Edge   Ports                                                           Layers
+=====  ==============================================================  ========
+north  ``ret_*`` and ``fl_*`` over the commit column, ``disp_*`` on    M5, M7
+       both sides of them
+west   ``wb_*``                                                        M4, M6
+east   ``redir_*``, beside the channel between the east banks          M4
+south  ``axi_*`` west of the centre, then clocks, resets, ``scan_en``  M5, M7
+       and ``scan_mode``, then ``scan_in`` and ``scan_out`` up to
+       4 um short of the keep-out
+=====  ==============================================================  ========
+
+The block routes signals on M2 to M7, and M8 and M9 carry only its supply.
+The abstract blocks M1 to M9 over the whole outline, so the core routes
+nothing across the block and reaches it only at its pins.
+
+8 Process-monitor keep-out
+==========================
+
+The process-monitor site of the core floorplan is a 25 x 25 um square
+inside the block, at the foot of its south strip, from (213.312, 1.008) to
+(238.312, 26.008) um in block coordinates. Inside the block it has no rows,
+so no cells and no rails, and it has a placement blockage and routing
+obstructions on M1 to M4. The block's supply on M5 to M9 and its signals on
+M5 to M7 may pass over it. The abstract marks the site with obstructions
+of its size on M1 to M4, beside the obstruction of the whole outline.
+
+The core must likewise place no cells in the site and route nothing on M1
+to M4 over it. The block has no pins or wiring for the monitor, and its
+abstract blocks all layers over the site, so the monitor needs an abstract
+with the site opened, which the hand-off does not yet provide.
+
+9 Power
+=======
+
+The block has one supply domain, VDD and VSS, with its pins on M9. Each pin
+is a vertical strap 1.6 um wide over the full height of the block, one of
+each rail every 10 um. VDD straps are centred at x = 9.594 + 10k um and
+VSS straps at x = 4.594 + 10k um, for k = 0 to 29. M8 straps of both
+rails, 10 um apart on each rail, run east to west under them.
+
+The static IR analysis assumed the core's bumps below, 50 um apart on each
+rail, in columns that alternate between VDD and VSS every 25 um, with pads
+of about 16 um. The table below gives the pad centres.
+
+====  ============================  ========================
+Rail  x (um)                        y (um)
+====  ============================  ========================
+VDD   9.594 + 50k, k = 0 to 5       24.81, 74.81, 124.81
+VSS   34.594 + 50k, k = 0 to 5      29.81, 79.81, 129.81
+====  ============================  ========================
+
+Each pad lies over one M9 strap of its rail and is fed at the two points
+where that strap crosses an M8 strap of the same rail, 5 um above and below
+the pad's centre. These are the 36 power sources on M9 of each rail in the
+top's sign-off configuration. The sources are ideal, so drop in the bumps
+and the package is outside the 3% limit. A core whose bumps lie elsewhere,
+or further apart, must repeat the analysis.
+
+The limit of 3% per rail (21 mV at 0.7 V) is shared out between the levels,
+because their drops add. Sign-off in run 10 gave the figures below at TT,
+with the activity of the testbench's sustained workload
+(``+test=workload``) on the final netlists at 900 MHz.
+
+============  =====  =======  ========  ==============================
+Level         Share  Limit    VDD drop  Power at TT
+============  =====  =======  ========  ==============================
+rob_bank      0.8%   5.6 mV   0.44%     19.6 mW for each copy
+rob_commit    0.8%   5.6 mV   0.22%     5.0 mW
+top           2.2%   15.4 mV  1.65%     92.6 mW for the whole block
+============  =====  =======  ========  ==============================
+
+The worst path from a bump to a cell rail, through the top into a bank
+partition, comes to about 2.1% of the supply. The top's power counts each
+partition copy at that partition's figure. Each of the eight SRAMs adds the
+specified 3 mW to the small clock power of its stand-in view, so power and
+drop are estimates.
+
+10 Test
+=======
+
+All flops except the reset synchronizers are scan flops. The chains are
+stitched after placement, each within one level and one clock domain. The
+table below gives the 29 chains, the bits of ``scan_in`` and ``scan_out``
+that serve them, and the scan flops of revision A. Flop counts are those of
+synthesis at RTL freeze, and chain lengths those of run 9's layouts, which
+run 11 rebuilt.
+
+=============  ============  ===========  =====  ==========  ==============
+Level          Chains        Bits         Clock  Flops       Longest chain
+=============  ============  ===========  =====  ==========  ==============
+u_bank0..3     4 in each     4p+3 to 4p   clk    1,164 each  291
+u_commit       5             20 to 16     clk    1,337       268
+top            6             26 to 21     clk    922         154
+top            2             28 to 27     aclk   72          36
+=============  ============  ===========  =====  ==========  ==============
+
+In shift mode ``scan_en`` and ``scan_mode`` are 1, both clock pins carry
+the 100 MHz scan clock, and the tester drives and strobes the ports at
+4 ns. ``scan_en`` is also the test enable of the clock gates. The ASAP7
+scan flop has only an inverted output, so a chain of odd length returns
+its data inverted. The order of each chain is written at each build to
+``build/pnr/LEVEL/scan_chains.txt``, which the hand-off does not copy. The
+scan shift simulation passed through all 29 chains on run 9's layouts and
+again in run 11. Only the functional and shift modes are constrained.
+
+11 Known limits
+===============
+
+The table below lists the figures of revision A with the least margin or
+resting on estimates.
+
+================================================  ============  ======
+Limit                                             Figure        Run
+================================================  ============  ======
+setup slack of rob_commit at SS                   +14.5 ps      10, 11
+hold slack of rob_commit at FF                    +3.7 ps       10, 11
+hold slack across the hierarchy (flat) at FF      +4.0 ps       9, 11
+read paths through the SRAMs                      estimates     all
+surviving mutant at the top                       1 of 30       10, 12
+================================================  ============  ======
+
+Read paths rest on the SRAM's typical-only view with a 10% derate, so each
+figure through the memories is an estimate. The SRAM has no layout in the
+platform, so it is an empty cell in the GDS, and DRC and LVS cover only the
+cells around it. The surviving mutant inverts the clock at the clock gate
+of committed-map row 59, which only moves that row's update by half a
+cycle, so no test at the interface can detect it in a simulation without
+delays.
+
+The constraints source the sign-off command's procedure for the mean clock
+arrival, so a core-level timer must supply ``at_mean_arrival`` or replace
+those two lines with the block's arrival. The parasitics files hold one
+extraction for all corners (section 3).
+
+12 Revision B
+=============
+
+Revision B is built from revision A's sources by a patch, in revision A's
+outlines, pins and partition places, which its sign-off holds frozen. The
+table below sets the two revisions side by side. Planned figures are those
+of section 6.3 of the specification, and figures that revision B does not
+have yet are marked "not yet measured".
+
+==============================  ==========================  ==========================================
+Item                            Revision A                  Revision B
+==============================  ==========================  ==========================================
+outline                         301.104 x 150.552 um        same
+pins and pin order              ``pin_order.csv``           same
+partition outlines and places   section 7                   same
+views and their files           section 2                   same, in ``build/b/handoff``, ``views/b``
+port budgets                    section 6                   same
+scan ports and chain count      29 chains                   same
+ID register, revision field     8'h0A                       8'h0B
+entry word bits 63:62           zero                        word parity, written at allocation
+``head_parity_err`` (inside)    driven 0                    driven by each bank's status parity
+``redir_cause`` 6'h30, 6'h31    not used                    word parity, status parity
+machine-check flush             none                        failing slot and younger ones kept back,
+                                                            next two groups squashed, flush with
+                                                            the failing entry's index
+MC_* registers, 0x020 to 0x02C  read 0                      first machine check, count since reset
+retire latency                  4 cycles                    5 cycles, from the spare stage
+scan flops, bank, commit,       1,164, 1,337, 922, 72       1,292, 1,689, 1,050, 72 (planned)
+top clk, top aclk
+longest chain                   291                         338 (planned)
+utilization, bank and commit    51.2%, 49.5% (run 9)        not yet measured (55%, 53% estimated)
+setup slack at SS, worst level  +14.5 ps (run 10)           not yet measured
+hold slack at FF, worst level   +3.7 ps (run 10)            not yet measured
+flat hold at FF                 +4.0 ps (run 9)             not yet measured
+VDD drop, top and rob_bank      1.65%, 0.44% (run 10)       not yet measured
+power at TT                     92.6 mW (run 10)            not yet measured
+sign-off                        PASS, all levels (run 10)   not yet measured
+==============================  ==========================  ==========================================
+
+The execution cluster must not use causes 6'h30 to 6'h3F in either
+revision. In revision B the spare stage adds one register before the
+retire, free-list and redirect outputs, so each appears one cycle later
+than in revision A, and throughput is unchanged.
