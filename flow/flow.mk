@@ -26,6 +26,7 @@ STEMS_fumarole_rob := $(foreach part,$(PARTITIONS),$(PNR_DIR)/$(part)/$(part))
 ifeq ($(REV),b)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan_frozen.tcl
 $(foreach level,$(LEVELS),$(eval FROZEN_INPUTS_$(level) := $(FROZEN_DIR)/$(level)/5_final.def))
+FLOW_COMMON       += $(wildcard flow/settings/b/*.tcl)
 else
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl
 endif
@@ -34,6 +35,7 @@ endif
 pnr_env = PLATFORM_DIR=$(PLATFORM_DIR) \
   LEVEL=$(1) \
   FROZEN_DEF=$(FROZEN_INPUTS_$(1)) \
+  REVISION_SETTINGS=$(if $(filter b,$(REV)),$(wildcard flow/settings/b/$(1).tcl)) \
   RESULTS=$(PNR_DIR)/$(1) \
   THREADS=$(THREADS) \
   NETLIST=$(SYNTH_DIR)/$(1)/netlist.v \

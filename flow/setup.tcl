@@ -15,6 +15,11 @@ source $flow_dir/scan.tcl
 source $flow_dir/pins.tcl
 source $flow_dir/settings/$level.tcl
 
+# A later revision's own settings, read over the level's
+if {[info exists ::env(REVISION_SETTINGS)] && $::env(REVISION_SETTINGS) ne {}} {
+  source $::env(REVISION_SETTINGS)
+}
+
 # Corner libraries
 # Each corner takes the cells of all three threshold voltages, the SRAM's
 # typical-only view and, at the top, the partitions' views of that corner.
