@@ -221,6 +221,13 @@ build/b/src/applied: build/b/src.sha
 layout-b: layout build/b/src/applied
 	$(MAKE) REV=b layout
 
+# Revision B's abstracts and pin orders against revision A's, every level
+.PHONY: compare-revisions
+
+compare-revisions: handoff build/b/src/applied
+	$(MAKE) REV=b handoff
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/compare_abstracts.py $(level) build/handoff/$(level) build/b/handoff/$(level) &&) true
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

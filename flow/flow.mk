@@ -76,7 +76,7 @@ $(PNR_DIR)/$(1)/2_place.odb: $(PNR_DIR)/$(1)/2_place.sha
 $(PNR_DIR)/$(1)/2_place.def $(PNR_DIR)/$(1)/2_place.v $(PNR_DIR)/$(1)/2_place.spef: $(PNR_DIR)/$(1)/2_place.odb
 
 $(PNR_DIR)/$(1)/check_floorplan.pass: $(PNR_DIR)/$(1)/2_place.odb scripts/check_floorplan.tcl flow/settings/$(1).tcl
-	$$(call pnr_env,$(1)) $(PNR) -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	$$(call pnr_env,$(1)) REV=$(REV) $(PNR) -threads $(THREADS) -exit scripts/check_floorplan.tcl \
 	  > $(PNR_DIR)/$(1)/check_floorplan.log 2>&1 || { tail -n 30 $(PNR_DIR)/$(1)/check_floorplan.log; exit 1; }
 	grep -h '^check_floorplan' $(PNR_DIR)/$(1)/check_floorplan.log
 	touch $$@
