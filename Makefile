@@ -241,12 +241,18 @@ signoff:
 	$(MAKE) REV=b signoff-revision
 
 # Every level of one revision to GDS, then the sign-off command on each,
-# partitions first, one at a time, and the project's own checks on the same
-# layouts
-SIGNOFF_CONFIGS_a := $(foreach level,$(LEVELS),signoff/$(level).toml)
-SIGNOFF_CONFIGS_b := $(foreach level,$(LEVELS),signoff/b/$(level).toml)
+# both partitions side by side and the top after them, and the project's
+# own checks on the same layouts
+SIGNOFF_CONFIG_a = signoff/$(1).toml
+SIGNOFF_CONFIG_b = signoff/b/$(1).toml
+
+.PHONY: $(addprefix signoff-level-,$(LEVELS))
+
+$(addprefix signoff-level-,$(LEVELS)): signoff-level-%:
+	signoff run $(call SIGNOFF_CONFIG_$(REV),$*)
 
 signoff-revision: layout
-	$(foreach config,$(SIGNOFF_CONFIGS_$(REV)),signoff run $(config) &&) true
+	$(MAKE) -j2 $(addprefix signoff-level-,$(PARTITIONS))
+	$(MAKE) signoff-level-fumarole_rob
 	$(MAKE) flat-timing clock-report check-layout scan-shift reset-check
 	$(foreach level,$(LEVELS),$(MAKE) check-floorplan-$(level) &&) true
