@@ -316,11 +316,11 @@ an AXI clear of FAULT_STATUS in the cycle   the new fault is captured and
 in which a fault is captured                FAULT_STATUS.valid stays 1
 AXI read and write of one register at one   the read returns the old value
 edge
-read and write of one SRAM row in one       does not occur: a row is written
-cycle                                       only when its entry is free and
-                                            read only when it may be in use;
-                                            the memory model returns the old
-                                            word
+read and write of one SRAM row in one       occurs only while the window is
+cycle                                       empty, when the read row points at
+                                            the row being allocated; the word
+                                            read is not used, and the memory
+                                            model returns the old word
 ==========================================  ================================
 
 4 Formats

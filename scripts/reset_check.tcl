@@ -98,7 +98,7 @@ if {[llength $rtl_files] < 2 || ![file exists $package]} {
 # its placement, else its synthesized netlist where it has no layout yet;
 # the top takes the partitions' netlists
 proc latest_netlist {level} {
-  global root pnr_dir override
+  global build_dir pnr_dir override
   if {[dict exists $override $level]} {
     return [dict get $override $level]
   }
