@@ -67,8 +67,8 @@ $(PNR_DIR)/$(1)/1_floorplan.sha: FORCE $(SYNTH_DIR)/$(1)/netlist.v $(VIEWS_$(1))
 $(PNR_DIR)/$(1)/1_floorplan.odb: $(PNR_DIR)/$(1)/1_floorplan.sha
 	$$(call pnr_run,$(1),$(lastword $(FLOORPLAN_SCRIPTS)),$(PNR_DIR)/$(1)/1_floorplan.log)
 
-$(PNR_DIR)/$(1)/2_place.sha: FORCE $(PNR_DIR)/$(1)/1_floorplan.odb
-	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb flow/place.tcl flow/settings/$(1).tcl $(FLOW_COMMON),$(1))
+$(PNR_DIR)/$(1)/2_place.sha: FORCE $(PNR_DIR)/$(1)/1_floorplan.odb $(VIEWS_$(1))
+	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb $(VIEWS_$(1)) flow/place.tcl flow/settings/$(1).tcl $(FLOW_COMMON),$(1))
 
 $(PNR_DIR)/$(1)/2_place.odb: $(PNR_DIR)/$(1)/2_place.sha
 	$$(call pnr_run,$(1),flow/place.tcl,$(PNR_DIR)/$(1)/2_place.log)
@@ -102,8 +102,8 @@ LEFS_fumarole_rob := $(foreach part,$(PARTITIONS),$(PNR_DIR)/$(part)/$(part).lef
 # $(call pnr_stage,level,stage,previous stage,script)
 define pnr_stage
 
-$(PNR_DIR)/$(1)/$(2).sha: FORCE $(PNR_DIR)/$(1)/$(3).odb
-	$$(call stamp,$(PNR_DIR)/$(1)/$(3).odb constraints/$(1).func.sdc flow/$(4) flow/settings/$(1).tcl $(FLOW_COMMON),$(1) $(THREADS))
+$(PNR_DIR)/$(1)/$(2).sha: FORCE $(PNR_DIR)/$(1)/$(3).odb $(VIEWS_$(1))
+	$$(call stamp,$(PNR_DIR)/$(1)/$(3).odb $(VIEWS_$(1)) constraints/$(1).func.sdc flow/$(4) flow/settings/$(1).tcl $(FLOW_COMMON),$(1) $(THREADS))
 
 $(PNR_DIR)/$(1)/$(2).odb: $(PNR_DIR)/$(1)/$(2).sha
 	@echo "$(2) of $(1)"
