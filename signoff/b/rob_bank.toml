@@ -121,3 +121,38 @@ output_ns = [0.0, 4.5]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Upset runs
+# ----------------------------------------------------------------------------
+
+# The mutants check flattens rob_bank, which leaves no rob_bank_status for
+# the status injectors. Only runs that invert memory word bits are given
+# here (+word_upsets), and the status parity check is tested at rob_commit.
+[[extra_bench]]
+top       = "fumarole_rob_tb"
+files     = [
+  "build/b/src/rtl/rob_retire_loop.sv",
+  "build/b/src/rtl/rob_commit_output.sv",
+  "build/b/src/rtl/rob_commit_map.sv",
+  "build/b/src/rtl/rob_commit.sv",
+  "build/b/src/rtl/rob_reset_sync.sv",
+  "build/b/src/rtl/rob_writeback_stage.sv",
+  "build/b/src/rtl/rob_alloc.sv",
+  "build/b/src/rtl/rob_redirect.sv",
+  "build/b/src/rtl/rob_fault_capture.sv",
+  "build/b/src/rtl/rob_machine_check.sv",
+  "build/b/src/rtl/rob_axi_slave.sv",
+  "build/b/src/rtl/fumarole_rob.sv",
+  "build/b/src/tb/rob_model.sv",
+  "build/b/src/tb/fumarole_rob_tb.sv",
+  "build/b/src/tb/rob_upset.sv",
+]
+plusargs  = [
+  "+test=upset_word",
+  "+test=upset_rate +word_upsets",
+  "+test=upset_walk +word_upsets",
+  "+test=upset_capture +word_upsets",
+  "+test=upset_random +word_upsets",
+]
+timescale = "1ns/1ps"
