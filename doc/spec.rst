@@ -769,6 +769,11 @@ class) between the rotation and the outputs. Two groups are then squashed
 and a completion at the head retires five cycles after it arrives, which is
 the requirement's limit.
 
+Revision B uses the spare stage. C3 already holds the rotation of the read
+words and the map update, so the check, the cut and the squash would not
+fit beside them in the 1,078 ps of a cycle. The PC offset of the failing
+word is selected in C3 and held for one stage with the group.
+
 11.4 Capture registers
 ----------------------
 
