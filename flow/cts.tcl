@@ -246,13 +246,19 @@ proc mean_register_arrival {clock} {
   return [expr {$count > 0 ? $total / $count : 0.0}]
 }
 
+# A level may aim the other clocks that much ahead of the latest one, where
+# its own registers of that clock arrive after those of its partitions.
+if {![info exists clock_delay_lead]} {
+  set clock_delay_lead 0
+}
+
 if {[llength [all_clocks]] > 1} {
   estimate_parasitics -placement
   set means {}
   foreach clock [all_clocks] {
     dict set means [get_name $clock] [mean_register_arrival $clock]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set latest [expr {[tcl::mathfunc::max {*}[dict values $means]] - $clock_delay_lead}]
   set delay_master [get_lib_cells */$clock_delay_buffer]
   dict for {name mean} $means {
     set source [get_full_name [lindex [get_property [get_clocks $name] sources] 0]]
