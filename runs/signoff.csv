@@ -30,6 +30,21 @@ rob_bank,setup_slack_ns,0.061464
 rob_bank,synth_cells,13931
 rob_bank,timed_endpoints,5520
 rob_bank,wire_length_um,158446
+rob_bank-b,bench_cycles,8349
+rob_bank-b,bench_retire_latency_cycles,5
+rob_bank-b,bench_retire_per_kcycle,8000
+rob_bank-b,cell_area_um2,2652.47
+rob_bank-b,core_area_um2,4589.1
+rob_bank-b,die_area_um2,4784.93
+rob_bank-b,excepted_endpoints,0
+rob_bank-b,exceptions,4
+rob_bank-b,hold_slack_ns,0.010298
+rob_bank-b,period_ns,1.111
+rob_bank-b,power_mw,20.0883
+rob_bank-b,setup_slack_ns,0.016487
+rob_bank-b,synth_cells,17173
+rob_bank-b,timed_endpoints,6036
+rob_bank-b,wire_length_um,173455
 rob_commit,bench_cycles,8345
 rob_commit,bench_retire_latency_cycles,4
 rob_commit,bench_retire_per_kcycle,8000
@@ -45,3 +60,18 @@ rob_commit,setup_slack_ns,0.014544
 rob_commit,synth_cells,8977
 rob_commit,timed_endpoints,6544
 rob_commit,wire_length_um,97249.7
+rob_commit-b,bench_cycles,8349
+rob_commit-b,bench_retire_latency_cycles,5
+rob_commit-b,bench_retire_per_kcycle,8000
+rob_commit-b,cell_area_um2,1840.51
+rob_commit-b,core_area_um2,2785.73
+rob_commit-b,die_area_um2,2942.92
+rob_commit-b,excepted_endpoints,0
+rob_commit-b,exceptions,4
+rob_commit-b,hold_slack_ns,0.005324
+rob_commit-b,period_ns,1.111
+rob_commit-b,power_mw,5.93305
+rob_commit-b,setup_slack_ns,0.002137
+rob_commit-b,synth_cells,10310
+rob_commit-b,timed_endpoints,8112
+rob_commit-b,wire_length_um,95398.6
