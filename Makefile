@@ -240,9 +240,10 @@ signoff:
 	$(MAKE) revb-source
 	$(MAKE) REV=b signoff-revision
 
-# Every level of one revision to GDS, then the sign-off command on each,
-# both partitions side by side and the top after them, and the project's
-# own checks on the same layouts
+# Every level of one revision to GDS and its hand-off views, which the top's
+# configuration compares with the committed ones, then the sign-off command
+# on each, both partitions side by side and the top after them, and the
+# project's own checks on the same layouts
 SIGNOFF_CONFIG_a = signoff/$(1).toml
 SIGNOFF_CONFIG_b = signoff/b/$(1).toml
 
@@ -252,6 +253,7 @@ $(addprefix signoff-level-,$(LEVELS)): signoff-level-%:
 	signoff run $(call SIGNOFF_CONFIG_$(REV),$*)
 
 signoff-revision: layout
+	$(MAKE) handoff
 	$(MAKE) -j2 $(addprefix signoff-level-,$(PARTITIONS))
 	$(MAKE) signoff-level-fumarole_rob
 	$(MAKE) flat-timing clock-report check-layout scan-shift reset-check

@@ -24,7 +24,7 @@ gds   = "build/b/pnr/fumarole_rob/5_final.gds"
 start  = "build/pnr/fumarole_rob/5_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["_*", "aclk_*", "axi_*", "clkbuf_*", "disp_*", "fl_*", "hold*", "load_*", "max_*",
-          "rebuffer*", "remap*", "ret_*", "scan_*", "wb_*", "u_alloc*", "u_axi*", "u_core*", "u_fault*",
+          "rebuffer*", "remap*", "ret_*", "scan_*", "wb_*", "aresetn_*", "u_alloc*", "u_axi*", "u_core*", "u_fault*",
           "u_redirect*", "u_writeback*", "u_bank0_*", "u_bank1_*", "u_bank2_*", "u_bank3_*"]
 reason = "the integrators' abstract of revision A stays valid for revision B, and the partitions keep their places; the top's own cells (synthesized, port, clock, hold and repair buffers and fill), whose names all lie outside the five partition instances u_bank0 to u_bank3 and u_commit, are placed again around them"
 
@@ -63,6 +63,22 @@ lef  = "build/b/pnr/rob_commit/rob_commit.lef"
 gds  = "build/b/pnr/rob_commit/5_final.gds"
 report = "build/signoff/rob_commit-b/report.json"
 lib  = { slow = "build/b/pnr/rob_commit/rob_commit_slow.lib", typical = "build/b/pnr/rob_commit/rob_commit_typical.lib", fast = "build/b/pnr/rob_commit/rob_commit_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/b/fumarole_rob/fumarole_rob.lef"
+built     = "build/b/handoff/fumarole_rob/fumarole_rob.lef"
+
+[[rebuilt]]
+committed = "views/b/fumarole_rob/fumarole_rob_*.lib"
+built     = "build/b/handoff/fumarole_rob/fumarole_rob_*.lib"
+
+[[rebuilt]]
+committed = "views/b/*/pin_order.csv"
+built     = "build/b/handoff/*/pin_order.csv"
 
 # ----------------------------------------------------------------------------
 # Test insertion
