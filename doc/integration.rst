@@ -19,7 +19,8 @@ specification, and the organization, floorplan and budgets in the
 Fumarole-ROB specification. Each figure below names the run that produced
 it, as numbered in the run records in ``runs/``. Revision A passed sign-off
 at all three levels in run 10, and again in run 11, a rebuild from a clean
-checkout. Revision B (section 12) has not been built yet.
+checkout. Revision B (section 12) is signed off at its partitions and open
+at the top (runs 16 and 17).
 
 2 Hand-off views
 ================
@@ -368,14 +369,21 @@ arrival, so a core-level timer must supply ``at_mean_arrival`` or replace
 those two lines with the block's arrival. The parasitics files hold one
 extraction for all corners (section 3).
 
+Revision B is not signed off at the top. Its setup at SS misses by
+21.7 ps from the dispatch pins into the word parity registers of the
+allocation stage, and the core reset's synchronizer misses recovery by
+11.6 ps against the 500 ps bound on ``rst_n`` (run 17). Both stand in
+``signoff/pending``. Revision B's partitions are fuller than planned
+(61.0% and 58.5% at the floorplan against about 55% and 52%), although
+they route without violations.
+
 12 Revision B
 =============
 
 Revision B is built from revision A's sources by a patch, in revision A's
 outlines, pins and partition places, which its sign-off holds frozen. The
-table below sets the two revisions side by side. Planned figures are those
-of section 6.3 of the specification, and figures that revision B does not
-have yet are marked "not yet measured".
+table below sets the two revisions side by side, each figure with the run
+that measured it.
 
 ==============================  ==========================  ==========================================
 Item                            Revision A                  Revision B
@@ -395,16 +403,18 @@ machine-check flush             none                        failing slot and you
                                                             the failing entry's index
 MC_* registers, 0x020 to 0x02C  read 0                      first machine check, count since reset
 retire latency                  4 cycles                    5 cycles, from the spare stage
-scan flops, bank, commit,       1,164, 1,337, 922, 72       1,292, 1,689, 1,050, 72 (planned)
+scan flops, bank, commit,       1,164, 1,337, 922, 72       1,292, 1,729, 1,016, 72
 top clk, top aclk
-longest chain                   291                         338 (planned)
-utilization, bank and commit    51.2%, 49.5% (run 9)        not yet measured (55%, 53% estimated)
-setup slack at SS, worst level  +14.5 ps (run 10)           not yet measured
-hold slack at FF, worst level   +3.7 ps (run 10)            not yet measured
-flat hold at FF                 +4.0 ps (run 9)             not yet measured
-VDD drop, top and rob_bank      1.65%, 0.44% (run 10)       not yet measured
-power at TT                     92.6 mW (run 10)            not yet measured
-sign-off                        PASS, all levels (run 10)   not yet measured
+longest chain                   291                         346 (run 17)
+utilization, bank and commit    51.2%, 49.5% (run 13)       61.0%, 58.5% at the floorplan (run 17)
+setup slack at SS, worst level  +14.5 ps (run 13)           @TOPSETUPI@
+hold slack at FF, worst level   +3.7 ps (run 13)            +5.3 ps, ``rob_commit`` (run 16)
+flat timing, setup at SS and    +17.1 ps, +4.0 ps (run 13)  -1.4 ps, +5.5 ps (run 17)
+hold at FF
+VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       @TOPIRI@, 0.44% (runs 16, 17)
+power at TT                     92.6 mW (run 13)            @TOPPOWERI@ mW (run 17)
+sign-off                        PASS, all levels (run 13)   PASS at both partitions, top open on two
+                                                            timing misses (runs 16, 17)
 ==============================  ==========================  ==========================================
 
 The execution cluster must not use causes 6'h30 to 6'h3F in either

@@ -277,6 +277,66 @@ router's violation count; a dash marks a stage the run did not reach.
      - 0
      - 0
      - 23,659
+   * - 13
+     - 397e003
+     - rob_bank
+     - sign-off
+     - +61.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,622
+   * - 13
+     - 397e003
+     - rob_commit
+     - sign-off
+     - +14.5
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 1,562
+   * - 13
+     - 397e003
+     - fumarole_rob
+     - sign-off
+     - +56.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 23,659
+   * - 17 (B)
+     - 449396c
+     - rob_bank
+     - sign-off
+     - +16.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,121
+   * - 17 (B)
+     - 449396c
+     - rob_commit
+     - sign-off
+     - +2.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,841
+   * - 17 (B)
+     - 449396c
+     - fumarole_rob
+     - sign-off
+     - @S@
+     - @TNS@
+     - @H@
+     - 0
+     - 0
+     - 23,941
 
 Synthesis slack is the synthesis tool's own timing with ideal clocks. Area
 at the top includes the partitions as blocks. Run 2's flat row times the
@@ -288,3 +348,6 @@ from sign-off's extraction of the same layouts. The flat rows of runs 7 and
 levels with their extracted parasitics; their hold is at FF. So is run 9's,
 on the layouts that run 10 signed off. Run 11 is ``make signoff`` from a
 clean clone, which rebuilt the same layouts.
+
+Runs 13 and 17 are whole sign-off runs of revisions A and B, and revision
+B's rows are marked (B).

@@ -9,46 +9,57 @@ four copies of the bank partition `rob_bank` and one commit partition
 `rob_commit` under the top level `fumarole_rob`, with an AXI4-Lite port for
 control and fault capture.
 
-![Routed top level: bank partitions (blue) around the commit column, SRAMs (dark), top-level cells (orange), top-level wiring and the process-monitor keep-out (hatched)](runs/fumarole_rob_route.png)
+![Routed top level of revision A: bank partitions (blue) around the commit column, SRAMs (dark), top-level cells (orange), top-level wiring and the process-monitor keep-out (hatched)](runs/fumarole_rob_route.png)
 
-**Status: revision A signed off.** `make signoff` in a clean clone of
-commit bfe066c rebuilt every level to GDS and gave SIGNOFF PASS at every
-level, and the project's own checks (flat timing, clock report, scan shift,
-reset check, layout and floorplan checks) passed on the same layouts (run
-11, `runs/08_fifth_chain_eco.rst`). The later bench run `cause_paths`
-(commit 228a34c) was checked by the bench, simulation and mutant items of
-every level (run 12), not by a whole run. The list in `signoff/pending` is
-empty. Revision B is specified (section 11 of `doc/spec.rst`) and not yet
-built.
+**Release 1.0: revision A is signed off; revision B is signed off at its
+two partitions and open at the top.** Revision A's RTL was frozen at commit
+bfe066c. Revision B, the machine check of specification section 11, is
+built from revision A's checkout by the patches in `eco/revb`, inside
+revision A's outlines, pins and partition places (`runs/10_revision_b.rst`).
 
-## Targets and results
-
-The table below holds each target of the specification against the latest
-measured figure and the run that gave it (records in `runs/`). Timing is
-sign-off's, at SS, 0.63 V, 100 C and at FF, with 5% OCV and 33 ps (setup)
-and 8 ps (hold) of uncertainty.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 1,111 ps | +61.5 ps bank, +14.5 ps commit, +56.0 ps top | 10 |
-| Hold at SS and FF | met | +9.7 ps bank, +3.7 ps commit, +14.0 ps top (FF) | 10 |
-| Flat timing across the hierarchy | met | setup +17.1 ps (SS), hold +4.0 ps (FF), both modes | 9 |
-| Retire throughput | >= 7,900 per 1,000 cycles | 8,000 | bench `+test=workload` |
-| Retire latency, completion at the head to retire | <= 5 cycles | 4 | bench `+test=workload` |
-| SLVT share | <= 35% of cells | 16.8% bank, 21.3% commit, 19.6% top, 17.8% block | 9 |
-| Utilization at RTL freeze | 51% bank, 49% commit | 51.2% / 49.5% at floorplan | 9 |
-| Channels between partitions | <= 12 um | 6.0 and 10.8 um | 9 |
-| Top outline | 2:1 | 301.104 x 150.552 um | 9 |
-| Scan chains | <= 400 flops, within a level | 29 chains, longest 291 | 9 |
-| Keep-out 25 x 25 um | no cells, no M1-M4 routing | held | 9 |
-| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% top | 10 |
-| Layers | partitions M6, top M7, M8-M9 power | held | 9 |
-| Coverage | 90% lines and branches | 100% and 100% | 10 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 bank, 30 and 20 commit, 29 and 20 top | 12 |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | 10, 11 |
+- Revision A gave SIGNOFF PASS at every level with the locked outlines
+  (run 13) and under the release bars (run 14), and every own check passed
+  (`runs/09_freeze_handoff.rst`).
+- Revision B gave SIGNOFF PASS at `rob_bank` and `rob_commit`, with the
+  frozen item passed (runs 16 and 17). Its top misses setup by 21.7 ps on the word
+  parity tree from the dispatch pins and recovery by 11.6 ps on the core
+  reset's synchronizer; both stand in `signoff/pending` and the top's run
+  is SIGNOFF OPEN (run 17). Flat timing of revision B misses setup by
+  1.4 ps at SS on the same parity path, and its floorplan check fails on
+  utilization (61.0% and 58.5% against about 55% and 52%).
+- Revision B's abstracts and pin orders equal revision A's at every level
+  (`make compare-revisions`).
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates.
+
+## Targets and results
+
+The table below holds each target of the specification against the
+measured figure of each revision, with the run and commit that gave it
+(records in `runs/`). Timing is sign-off's, at SS, 0.63 V, 100 C and at
+FF, with 5% OCV and 33 ps (setup) and 8 ps (hold) of uncertainty.
+
+| Target | Specification | Revision A | Revision B |
+|---|---|---|---|
+| Core clock, setup at SS | 1,111 ps | +61.5 bank, +14.5 commit, +56.0 top (run 13, 397e003) | +16.5 bank, +2.1 commit, @TOPSETUP@ top (run 17, 449396c) |
+| Hold at FF | met | +9.7, +3.7, +14.0 ps (run 13) | +10.3, +5.3, @TOPHOLD@ top (run 17) |
+| Recovery at SS | met | met (run 13) | top -11.6 ps, core reset synchronizer (run 17) |
+| Flat timing across the hierarchy | met | setup +17.1, hold +4.0 ps (run 13) | setup -1.4 ps at SS, hold +5.5 ps at FF (run 17) |
+| Retire throughput | >= 7,900 per 1,000 cycles | 8,000 (run 13) | 8,000 (run 17) |
+| Retire latency | <= 5 cycles | 4 (run 13) | 5 (run 17) |
+| Outline | frozen | 105.432 x 45.384, 28.968 x 101.592, 301.104 x 150.552 um | same, frozen item passed (runs 16, 17) |
+| Pins and pin order | frozen | `views/` | equal to revision A at every level (run 17) |
+| Utilization at floorplan | A 51%, 49%; B about 55%, 52% | 51.2%, 49.5% (run 13) | 61.0%, 58.5% (run 17), missed |
+| Placed cells, block | about 8% over A in B | 93,434 (run 13) | 112,945, +20.9% (run 17) |
+| SLVT share | <= 35% of cells | 17.8% (run 13) | 15.2% (run 17) |
+| Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 13) | 29 chains, longest 346 (run 17) |
+| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% (run 13) | 0.44%, 0.27%, @TOPIR@ top (run 17) |
+| Power at TT | -- | 19.6, 5.0, 92.6 mW (run 13) | 20.1, 5.9, @TOPPOWER@ mW (run 17) |
+| Coverage | 90% lines and branches | 100% and 100% (run 13) | 100% and 100% (runs 16, 17) |
+| Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top (run 13) | 30/30 bank, 30/30 commit (run 17), @TOPMUT@ top (run 17) |
+| Release bars | nothing open | PASS at every level (run 14) | bank PASS; commit 25 of 30 mutants against 85%, upset runs do not count; top not run (run 18) |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 13) | PASS, PASS, @V@ (run 17) |
 
 ## Use
 
@@ -59,17 +70,22 @@ docutils. The build folder `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, placement of `rob_bank` with its floorplan check, equivalence and scan shift, early sign-off of every level, project tests |
-| `make layout` | every level to GDS, partition views, picture |
-| `make signoff` | `make layout`, then the sign-off of every level and the own checks |
-| `make flat-timing clock-report check-layout scan-shift reset-check` | the own checks on the latest layouts |
+| `make ci` | the test command: function checks of both revisions, placement of `rob_bank` with its floorplan check, equivalence and scan shift, early sign-off, project tests |
+| `make layout` | every level of revision A to GDS, partition views, picture |
+| `make handoff` | revision A's hand-off views of every level in `build/handoff/LEVEL` (GDS, netlist, SPEF per corner, SDC per mode, pin order, LEF, Liberty per corner) |
+| `make layout-b`, `make REV=b handoff` | revision B's layouts from revision A's, and its views in `build/b/handoff/LEVEL` |
+| `make signoff` | both revisions to GDS and views, the sign-off of every level and the own checks, revision A first |
+| `make flat-timing clock-report check-layout scan-shift reset-check` | the own checks on the latest layouts (`REV=b` for revision B) |
+| `make liberty-check`, `make compare-revisions` | the top's Liberty against flat timing; revision B's abstracts and pin orders against revision A's |
 | `make synth`, `make equiv`, `make pin-order` | synthesis, equivalence with the RTL, pin order |
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `models/` | RTL of the three levels and the SRAM model |
+| `rtl/`, `models/` | RTL of the three levels (revision A, frozen) and the SRAM model |
+| `eco/revb/` | revision B's RTL and bench patches |
+| `views/` | committed hand-off views of both revisions (generated) |
 | `tb/`, `tests/` | top-level testbench, reference model, scan and reset benches, project tests |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | layout stages and the tool layer |
