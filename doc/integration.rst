@@ -407,12 +407,12 @@ scan flops, bank, commit,       1,164, 1,337, 922, 72       1,292, 1,729, 1,016,
 top clk, top aclk
 longest chain                   291                         346 (run 17)
 utilization, bank and commit    51.2%, 49.5% (run 13)       61.0%, 58.5% at the floorplan (run 17)
-setup slack at SS, worst level  +14.5 ps (run 13)           @TOPSETUPI@
+setup slack at SS, worst level  +14.5 ps (run 13)           -21.7 ps, top (run 17)
 hold slack at FF, worst level   +3.7 ps (run 13)            +5.3 ps, ``rob_commit`` (run 16)
 flat timing, setup at SS and    +17.1 ps, +4.0 ps (run 13)  -1.4 ps, +5.5 ps (run 17)
 hold at FF
-VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       @TOPIRI@, 0.44% (runs 16, 17)
-power at TT                     92.6 mW (run 13)            @TOPPOWERI@ mW (run 17)
+VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       1.69%, 0.44% (runs 16, 17)
+power at TT                     92.6 mW (run 13)            96.3 mW (run 17)
 sign-off                        PASS, all levels (run 13)   PASS at both partitions, top open on two
                                                             timing misses (runs 16, 17)
 ==============================  ==========================  ==========================================

@@ -92,7 +92,16 @@ The top is open on the two slack items in ``signoff/pending``:
 
 ::
 
-@TOPLINES@
+   PASS  frozen       4 of 4 items passed                                   (rob_bank-b, rob_commit-b)
+   SIGNOFF PASS rob_bank-b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rob_commit-b: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   PASS  frozen       6 of 6 items passed, 267 s
+   PASS  rebuilt      7 of 7 items passed, 10 s
+   OPEN  slack        37 of 39 items passed, 184 s
+           fail recovery/func/SS: -0.011633 ns (at least 0), rst_n to u_core_reset.stage2$_DFF_PP0_/RESETN
+           fail setup/func/SS: -0.021688 ns (at least 0), disp_payload[280] to u_alloc.group_parity[9]$_DFF_P_/D; 5 of 4187 endpoints miss
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF OPEN fumarole_rob-b (not signed off): 30 passed; open: slack; not applicable: antenna, faults, record
 
 The word parity of each dispatch slot is formed at the top from the
 dispatch pins, which arrive 420 ps after the mean clock arrival, through
@@ -107,19 +116,24 @@ synchronizer no longer fits. Both are open. The likely fixes are to form
 the word parity from the registered payload, one stage later, and to
 place the two reset synchronizers beside their pins; neither was tried.
 
-The table below gives revision B's sign-off figures of every level
-(runs 16 and 17).
+The table below gives revision B's sign-off figures of every level (run
+17). The top's power counts each partition with its own run's. Of the
+top's mutants, the clock-gate inversion of map row 59 survives as in
+revision A, and a stuck-at in the selection of a failing word's PC in
+``rob_commit`` survives there, since the word upset runs of the top's
+extra bench never put the failing word in that slot.
 
 =========================  ==========  ==========  ============
 Figure                     rob_bank    rob_commit  fumarole_rob
 =========================  ==========  ==========  ============
-setup slack, SS            +16.5 ps    +2.1 ps     @S@
-hold slack, FF             +10.3 ps    +5.3 ps     @H@
-static drop, VDD           0.44%       0.27%       @IR@
-power, TT                  20.1 mW     5.9 mW      @P@
-mutants caught, all        30 of 30    30 of 30    @MT@
-frozen item                pass        pass        @FZ@
-verdict                    PASS        PASS        @V@
+setup slack, SS            +16.5 ps    +2.1 ps     -21.7 ps
+recovery slack, SS         met         met         -11.6 ps
+hold slack, FF             +10.3 ps    +5.3 ps     +14.6 ps
+static drop, VDD           0.44%       0.27%       1.69%
+power, TT                  20.1 mW     5.9 mW      96.3 mW
+mutants caught, all        30 of 30    30 of 30    28 of 30
+frozen item                pass        pass        pass
+verdict                    PASS        PASS        OPEN
 =========================  ==========  ==========  ============
 
 The own checks on the final layouts of revision B:

@@ -331,9 +331,9 @@ router's violation count; a dash marks a stage the run did not reach.
      - 449396c
      - fumarole_rob
      - sign-off
-     - @S@
-     - @TNS@
-     - @H@
+     - -21.7
+     - -42.2
+     - +14.6
      - 0
      - 0
      - 23,941

@@ -26,7 +26,7 @@ fumarole_rob-b,exceptions,6
 fumarole_rob-b,hold_slack_ns,0.01458
 fumarole_rob-b,max_delays_ns,0.5
 fumarole_rob-b,period_ns,1.111
-fumarole_rob-b,power_mw,10.0237
+fumarole_rob-b,power_mw,96.3099
 fumarole_rob-b,setup_slack_ns,-0.021688
 fumarole_rob-b,synth_cells,4692
 fumarole_rob-b,timed_endpoints,9444
