@@ -137,3 +137,9 @@ puts [format "floorplan_frozen: %d pins and %d macros compared, %d differ" \
 if {$faults > 0} {
   exit 1
 }
+
+# Fences of the later revision, after the comparison
+if {[llength [info procs place_level_fences]] > 0} {
+  place_level_fences
+  save_stage 1_floorplan
+}

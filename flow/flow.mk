@@ -26,10 +26,13 @@ STEMS_fumarole_rob := $(foreach part,$(PARTITIONS),$(PNR_DIR)/$(part)/$(part))
 ifeq ($(REV),b)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan_frozen.tcl
 $(foreach level,$(LEVELS),$(eval FROZEN_INPUTS_$(level) := $(FROZEN_DIR)/$(level)/5_final.def))
-FLOW_COMMON       += $(wildcard flow/settings/b/*.tcl)
 else
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl
 endif
+
+# $(call level_settings,level) is the level's settings file, and in
+# revision B its own settings file of the level as well
+level_settings = flow/settings/$(1).tcl $(if $(filter b,$(REV)),$(wildcard flow/settings/b/$(1).tcl))
 
 # $(call pnr_env,level) is the environment that the stage scripts read
 pnr_env = PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -62,13 +65,13 @@ check-floorplan-$(1): $(PNR_DIR)/$(1)/check_floorplan.pass
 
 $(PNR_DIR)/$(1)/1_floorplan.sha: FORCE $(SYNTH_DIR)/$(1)/netlist.v $(VIEWS_$(1)) $(FROZEN_INPUTS_$(1))
 	$$(call stamp,$(SYNTH_DIR)/$(1)/netlist.v constraints/$(1).func.sdc $(VIEWS_$(1)) \
-	  $(FLOORPLAN_SCRIPTS) $(FROZEN_INPUTS_$(1)) flow/settings/$(1).tcl $(FLOW_COMMON),$(1) $(THREADS))
+	  $(FLOORPLAN_SCRIPTS) $(FROZEN_INPUTS_$(1)) $(call level_settings,$(1)) $(FLOW_COMMON),$(1) $(THREADS))
 
 $(PNR_DIR)/$(1)/1_floorplan.odb: $(PNR_DIR)/$(1)/1_floorplan.sha
 	$$(call pnr_run,$(1),$(lastword $(FLOORPLAN_SCRIPTS)),$(PNR_DIR)/$(1)/1_floorplan.log)
 
 $(PNR_DIR)/$(1)/2_place.sha: FORCE $(PNR_DIR)/$(1)/1_floorplan.odb $(VIEWS_$(1))
-	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb $(VIEWS_$(1)) flow/place.tcl flow/settings/$(1).tcl $(FLOW_COMMON),$(1))
+	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb $(VIEWS_$(1)) flow/place.tcl $(call level_settings,$(1)) $(FLOW_COMMON),$(1))
 
 $(PNR_DIR)/$(1)/2_place.odb: $(PNR_DIR)/$(1)/2_place.sha
 	$$(call pnr_run,$(1),flow/place.tcl,$(PNR_DIR)/$(1)/2_place.log)
@@ -103,7 +106,7 @@ LEFS_fumarole_rob := $(foreach part,$(PARTITIONS),$(PNR_DIR)/$(part)/$(part).lef
 define pnr_stage
 
 $(PNR_DIR)/$(1)/$(2).sha: FORCE $(PNR_DIR)/$(1)/$(3).odb $(VIEWS_$(1))
-	$$(call stamp,$(PNR_DIR)/$(1)/$(3).odb $(VIEWS_$(1)) constraints/$(1).func.sdc flow/$(4) flow/settings/$(1).tcl $(FLOW_COMMON),$(1) $(THREADS))
+	$$(call stamp,$(PNR_DIR)/$(1)/$(3).odb $(VIEWS_$(1)) constraints/$(1).func.sdc flow/$(4) $(call level_settings,$(1)) $(FLOW_COMMON),$(1) $(THREADS))
 
 $(PNR_DIR)/$(1)/$(2).odb: $(PNR_DIR)/$(1)/$(2).sha
 	@echo "$(2) of $(1)"

@@ -69,7 +69,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 define handoff_partition
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.sha: FORCE $(PNR_DIR)/$(1)/5_final.odb
-	$$(call stamp,$(PNR_DIR)/$(1)/5_final.odb flow/handoff.tcl flow/settings/$(1).tcl $(FLOW_COMMON),$(1) $$* $(THREADS))
+	$$(call stamp,$(PNR_DIR)/$(1)/5_final.odb flow/handoff.tcl $(call level_settings,$(1)) $(FLOW_COMMON),$(1) $$* $(THREADS))
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_DIR)/$(1)/$(1)_%.sha
 	@echo "$$* parasitics of $(1)"
@@ -101,7 +101,7 @@ $(TOP_HANDOFF)/views.sdc: constraints/$(HANDOFF_TOP).func.sdc
 
 $(TOP_HANDOFF)/$(HANDOFF_TOP)_%.sha: FORCE $(PNR_DIR)/$(HANDOFF_TOP)/5_final.odb $(TOP_HANDOFF)/views.sdc $(VIEWS_$(HANDOFF_TOP))
 	$(call stamp,$(PNR_DIR)/$(HANDOFF_TOP)/5_final.odb $(TOP_HANDOFF)/views.sdc $(VIEWS_$(HANDOFF_TOP)) \
-	  flow/handoff.tcl flow/settings/$(HANDOFF_TOP).tcl $(FLOW_COMMON),$(HANDOFF_TOP) $* $(THREADS))
+	  flow/handoff.tcl $(call level_settings,$(HANDOFF_TOP)) $(FLOW_COMMON),$(HANDOFF_TOP) $* $(THREADS))
 
 $(TOP_HANDOFF)/$(HANDOFF_TOP)_%.spef: $(TOP_HANDOFF)/$(HANDOFF_TOP)_%.sha
 	@echo "$* parasitics and views of $(HANDOFF_TOP)"
