@@ -160,8 +160,21 @@ sources.VSS = [
 # Upset runs
 # ----------------------------------------------------------------------------
 
-# The upset runs that invert memory word bits (+word_upsets) are runs of
-# the main bench in the design file, so that the release bars count them.
 # The mutants check flattens the top, and if it takes the partitions' RTL
-# with it, no rob_bank_status is left for the status injectors, so the
-# status upsets are run at rob_commit.
+# with it, no rob_bank_status is left for the status injectors. Only runs
+# that invert memory word bits are given here (+word_upsets).
+[[extra_bench]]
+top       = "fumarole_rob_tb"
+files     = [
+  "build/b/src/tb/rob_model.sv",
+  "build/b/src/tb/fumarole_rob_tb.sv",
+  "build/b/src/tb/rob_upset.sv",
+]
+plusargs  = [
+  "+test=upset_word",
+  "+test=upset_rate +word_upsets",
+  "+test=upset_walk +word_upsets",
+  "+test=upset_capture +word_upsets",
+  "+test=upset_random +word_upsets",
+]
+timescale = "1ns/1ps"

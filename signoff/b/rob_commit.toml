@@ -153,7 +153,33 @@ load_ff = 4.0
 # Upset runs
 # ----------------------------------------------------------------------------
 
-# The seven upset runs of specification section 11.5 are runs of the main
-# bench in the design file, so that the release bars count them. The bank
-# partitions keep their hierarchy at this level, so every run, status
-# upsets included, has its injectors.
+# The bank partitions keep their hierarchy at this level, so every run,
+# status upsets included, has its injectors.
+[[extra_bench]]
+top       = "fumarole_rob_tb"
+files     = [
+  "build/b/src/rtl/rob_sram_64x64.sv",
+  "build/b/src/rtl/rob_bank_status.sv",
+  "build/b/src/rtl/rob_bank.sv",
+  "build/b/src/rtl/rob_reset_sync.sv",
+  "build/b/src/rtl/rob_writeback_stage.sv",
+  "build/b/src/rtl/rob_alloc.sv",
+  "build/b/src/rtl/rob_redirect.sv",
+  "build/b/src/rtl/rob_fault_capture.sv",
+  "build/b/src/rtl/rob_machine_check.sv",
+  "build/b/src/rtl/rob_axi_slave.sv",
+  "build/b/src/rtl/fumarole_rob.sv",
+  "build/b/src/tb/rob_model.sv",
+  "build/b/src/tb/fumarole_rob_tb.sv",
+  "build/b/src/tb/rob_upset.sv",
+]
+plusargs  = [
+  "+test=upset_status",
+  "+test=upset_word",
+  "+test=upset_mixed",
+  "+test=upset_rate",
+  "+test=upset_walk",
+  "+test=upset_capture",
+  "+test=upset_random",
+]
+timescale = "1ns/1ps"
