@@ -369,13 +369,16 @@ arrival, so a core-level timer must supply ``at_mean_arrival`` or replace
 those two lines with the block's arrival. The parasitics files hold one
 extraction for all corners (section 3).
 
-Revision B is not signed off at the top. Its setup at SS misses by
-21.7 ps from the dispatch pins into the word parity registers of the
-allocation stage, and the core reset's synchronizer misses recovery by
-11.6 ps against the 500 ps bound on ``rst_n`` (run 17). Both stand in
-``signoff/pending``. Revision B's partitions are fuller than planned
-(61.0% and 58.5% at the floorplan against about 55% and 52%), although
-they route without violations.
+Revision B gives SIGNOFF PASS at every level, under the release bars too
+(runs 20 and 21). Its top meets timing only since its core reset
+synchronizer is fenced beside ``rst_n``; with that placement its clock tree
+came out one level shallower than in run 17, which missed setup and
+recovery (``runs/10_revision_b.rst``). A new placement of revision B's top
+should be checked for the tree's depth. Revision B's partitions are fuller
+than planned (61.0% and 58.5% at the floorplan against about 55% and 52%),
+although they route without violations. At release the upset runs do not
+count, and four word parity mutants of ``rob_commit`` survive its own bench
+(26 of 30 caught, against the bar of 85%).
 
 12 Revision B
 =============
@@ -405,16 +408,16 @@ MC_* registers, 0x020 to 0x02C  read 0                      first machine check,
 retire latency                  4 cycles                    5 cycles, from the spare stage
 scan flops, bank, commit,       1,164, 1,337, 922, 72       1,292, 1,729, 1,016, 72
 top clk, top aclk
-longest chain                   291                         346 (run 17)
-utilization, bank and commit    51.2%, 49.5% (run 13)       61.0%, 58.5% at the floorplan (run 17)
-setup slack at SS, worst level  +14.5 ps (run 13)           -21.7 ps, top (run 17)
-hold slack at FF, worst level   +3.7 ps (run 13)            +5.3 ps, ``rob_commit`` (run 16)
-flat timing, setup at SS and    +17.1 ps, +4.0 ps (run 13)  -1.4 ps, +5.5 ps (run 17)
+longest chain                   291                         346 (run 20)
+utilization, bank and commit    51.2%, 49.5% (run 13)       61.0%, 58.5% at the floorplan (run 20)
+setup slack at SS, worst level  +14.5 ps (run 13)           +2.1 ps, ``rob_commit`` (run 20)
+hold slack at FF, worst level   +3.7 ps (run 13)            +5.3 ps, ``rob_commit`` (run 20)
+flat timing, setup at SS and    +17.1 ps, +4.0 ps (run 13)  +20.9 ps, +5.5 ps (run 20)
 hold at FF
-VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       1.69%, 0.44% (runs 16, 17)
-power at TT                     92.6 mW (run 13)            96.3 mW (run 17)
-sign-off                        PASS, all levels (run 13)   PASS at both partitions, top open on two
-                                                            timing misses (runs 16, 17)
+VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       1.69%, 0.44% (run 20)
+power at TT                     92.6 mW (run 13)            95.5 mW (run 20)
+sign-off                        PASS, all levels (run 13)   PASS, all levels (run 20), and under the
+                                                            release bars (run 21)
 ==============================  ==========================  ==========================================
 
 The execution cluster must not use causes 6'h30 to 6'h3F in either

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==================================================
-Runs 15 to 18: revision B in revision A's outlines
+Runs 15 to 22: revision B in revision A's outlines
 ==================================================
 
 Revision B is built from revision A's checkout by the patches in
@@ -187,6 +187,124 @@ builds the hand-off views before the sign-off of each revision (commit
 c277662). A second clone was stopped for the same memory reason. A third,
 at commit 449396c, was started alone beside revision B's top run; its
 time and verdicts are not in this record.
+
+Run 20
+======
+
+Run 20 closes revision B's top, with two changes to the flow at commit
+699dbe9.
+
+- **Reset synchronizer at its pin.** The reset inputs' bound of 500 ps
+  counts from the mean clock arrival at SS, which leaves about 80 ps for
+  the wire and gates after ``rst_n``. Run 17's placement drew the core
+  synchronizer 90 um north, toward its loads, behind two repair buffers and
+  a wire buffer. An exclusive fence of three rows (4.32 x 0.81 um) beside
+  the pin now holds its two flops and the gate on their clear pins
+  (``flow/settings/b/fumarole_rob.tcl``). ``floorplan_frozen.tcl`` places a
+  revision's fences after the frozen comparison.
+- **Spare hold buffers out by ECO.** On run 17's extracted layout, the three
+  hold buffers at the end of each word parity tree had 60 ps of hold slack
+  at FF behind them; repair on global routes had added them against
+  estimated wires. Where a level sets ``eco_setup_aim``, the ECO stage now
+  takes out, for each end under that aim at SS, the hold buffer nearest to
+  it on its worst path, if the hold slack through it stays at
+  ``eco_unbuffer_hold_aim`` or more at both corners. On run 17's final
+  database this gave the worst parity end +22 ps in one round and +60 ps in
+  two (flow figures). Revision A's levels do not set the aim, and their
+  rebuilt ECO databases have the same checksums as before.
+
+With the fence, placement gave a different clock tree at the top: one
+level fewer (mean clk arrival 380 ps against 435 ps at the tree stage) and
+1,732 hold buffers against 3,046. The ECO stage then found no end under its
+aim and removed nothing. The top's result is therefore a placement that
+happened to give a shallower tree, not a controlled change to the tree. A
+new placement of revision B's top should be checked for the tree's depth.
+
+The top's whole run at commit 548dfcd (layout of 699dbe9) gave SIGNOFF
+PASS, with the pending rows removed and the frozen exceptions cut to the
+cells that move. The partitions ran at commits a52fa44 (``rob_commit``) and
+25650b3 (``rob_bank``), whose inputs for them equal 548dfcd's:
+
+::
+
+   PASS  slack        39 of 39 items passed                (recovery +97.8 ps, setup +46.1 ps)
+   PASS  frozen       6 of 6 items passed
+   PASS  rebuilt      7 of 7 items passed
+   PASS  levels       2 of 2 items passed
+   PASS  mutants      2 of 2 items passed                  (28 of 30, 20 of 20)
+   SIGNOFF PASS fumarole_rob-b: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS rob_bank-b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_commit-b: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The partitions' layouts are those of run 17 (same DEF and netlist
+checksums); their GDS files were streamed again with new dates, so both
+were signed off again for the top's power, drop and levels items. The word
+parity ends now have +60.9 ps (``disp_payload[447]`` to
+``group_parity[14]``), and the worst end of the top is a writeback path
+into a bank at +46.1 ps.
+
+=========================  ==========  ==========  ============
+Figure (run 20)            rob_bank    rob_commit  fumarole_rob
+=========================  ==========  ==========  ============
+setup slack, SS            +16.5 ps    +2.1 ps     +46.1 ps
+recovery slack, SS         met         met         +97.8 ps
+hold slack, FF             +10.3 ps    +5.3 ps     +14.9 ps
+static drop, VDD           0.44%       0.27%       1.69%
+power, TT                  20.1 mW     5.9 mW      95.5 mW
+placed cells               20,956      12,858      14,544
+mutants caught, all        30 of 30    30 of 30    28 of 30
+frozen item                pass        pass        pass
+verdict                    PASS        PASS        PASS
+=========================  ==========  ==========  ============
+
+The block has 111,226 placed cells, 19.0% over revision A's 93,434. The
+own checks on these layouts: flat timing +20.9 ps setup at SS and +5.5 ps
+hold at FF (pass); clock report aclk -3.5 ps from the clk mean at SS and
++0.9 ps at FF (pass); layout check 14.6% SLVT (pass); scan shift through 29
+chains, longest 346 (pass); reset check (pass); the top's Liberty views
+against flat timing, worst difference +2.65 ps (pass); abstracts and pin
+orders equal to revision A's at every level (pass). The floorplan check
+still fails at the partitions (61.0% and 58.5%), as in run 17.
+
+A first attempt at commit cafecbb moved the upset runs into the main bench
+of ``rob_commit`` and the top, so that the release bars would count them.
+Sign-off's design item refused it (``rob_commit-b``: 19 runs against at
+most 12, and two binds through which the bench reaches inside the design),
+and commit a52fa44 returned them to the extra benches.
+
+Run 21
+======
+
+Run 21 is ``signoff run --release`` on revision B, with the inputs of
+commit 548dfcd (``rob_commit`` ran at 25650b3, ``rob_bank`` at 548dfcd
+with the documents of this record still uncommitted):
+
+::
+
+   SIGNOFF PASS rob_commit-b: 29 passed   (release; mutants 26 of 30 by its own bench, bar 85%)
+   SIGNOFF PASS fumarole_rob-b: 32 passed (release; mutants 27 of 30 by its own bench)
+   SIGNOFF PASS rob_bank-b: 30 passed    (release; mutants 30 of 30, lines and branches 100%)
+
+At ``rob_commit`` the flush-slot select that run 18 left alive is now
+caught by the bench's sweep (commit 054596e). The four survivors sit in
+the word parity check and the machine-check walk, which only the upset
+runs reach. Coverage at release is 97.9% of lines and 93.0% of branches at
+``rob_commit`` and 97.4% and 95.8% at the top, from the own bench alone.
+
+Run 22
+======
+
+Run 22 is ``make signoff`` in a clean clone, with an empty ``HOME``, as a
+new user would run it. Earlier clones this session did not finish: one of
+commit 8f74431 was stopped when the upset runs went back to the extra
+benches, one of a52fa44 passed revision A's partitions and was then killed
+for memory at revision A's top, while five other sign-off runs shared the
+machine, and one of 25650b3 was stopped at once, since its
+``runs/signoff.csv`` still held run 17's figures of revision B's top. The
+clone of commit 548dfcd started at 16:22 UTC and is the run recorded here.
+
+When this record was written it had passed revision A's partitions and was
+signing off revision A's top; its result follows in a later commit.
 
 Margins that revision B takes
 =============================

@@ -337,6 +337,36 @@ router's violation count; a dash marks a stage the run did not reach.
      - 0
      - 0
      - 23,941
+   * - 20 (B)
+     - 548dfcd
+     - rob_bank
+     - sign-off
+     - +16.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,121
+   * - 20 (B)
+     - 548dfcd
+     - rob_commit
+     - sign-off
+     - +2.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,841
+   * - 20 (B)
+     - 548dfcd
+     - fumarole_rob
+     - sign-off
+     - +46.1
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 23,757
 
 Synthesis slack is the synthesis tool's own timing with ideal clocks. Area
 at the top includes the partitions as blocks. Run 2's flat row times the
@@ -349,5 +379,5 @@ levels with their extracted parasitics; their hold is at FF. So is run 9's,
 on the layouts that run 10 signed off. Run 11 is ``make signoff`` from a
 clean clone, which rebuilt the same layouts.
 
-Runs 13 and 17 are whole sign-off runs of revisions A and B, and revision
-B's rows are marked (B).
+Runs 13, 17 and 20 are whole sign-off runs of revisions A and B, and
+revision B's rows are marked (B). Run 20's partitions are run 17's layouts.

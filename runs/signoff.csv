@@ -26,7 +26,7 @@ fumarole_rob-b,exceptions,6
 fumarole_rob-b,hold_slack_ns,0.014947
 fumarole_rob-b,max_delays_ns,0.5
 fumarole_rob-b,period_ns,1.111
-fumarole_rob-b,power_mw,96.3099
+fumarole_rob-b,power_mw,95.4634
 fumarole_rob-b,setup_slack_ns,0.046122
 fumarole_rob-b,synth_cells,4692
 fumarole_rob-b,timed_endpoints,9444

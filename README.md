@@ -11,28 +11,27 @@ control and fault capture.
 
 ![Routed top level of revision A: bank partitions (blue) around the commit column, SRAMs (dark), top-level cells (orange), top-level wiring and the process-monitor keep-out (hatched)](runs/fumarole_rob_route.png)
 
-**Release 1.0: revision A is signed off; revision B is signed off at its
-two partitions and open at the top.** Release 1.0 is the commit that holds
-this status. Revision A's RTL was frozen at commit bfe066c. Revision B,
-the machine check of specification section 11, is built from revision A's
-checkout by the patches in `eco/revb`, inside revision A's outlines, pins
-and partition places (`runs/10_revision_b.rst`).
+**Release 1.0: revisions A and B are signed off at every level.** Release
+1.0 is the commit that holds this status. Revision A's RTL was frozen at
+commit bfe066c. Revision B, the machine check of specification section 11,
+is built from revision A's checkout by the patches in `eco/revb`, inside
+revision A's outlines, pins and partition places (`runs/10_revision_b.rst`).
 
 - Revision A gave SIGNOFF PASS at every level with the locked outlines
   (run 13) and under the release bars (run 14), and every own check passed
   (`runs/09_freeze_handoff.rst`).
-- Revision B gave SIGNOFF PASS at `rob_bank` and `rob_commit`, with the
-  frozen item passed (run 17). Its top is SIGNOFF OPEN, with the frozen and
-  levels items passed: setup misses by 21.7 ps on the word parity tree
-  from the dispatch pins, and recovery by 11.6 ps on the core reset's
-  synchronizer. Both stand in `signoff/pending`.
-- Revision B's own checks pass but for two: flat timing misses setup by
-  1.4 ps at SS on the same parity path, and the floorplan check finds
-  61.0% and 58.5% utilization against about 55% and 52%.
+- Revision B gave SIGNOFF PASS at every level, with the frozen item passed
+  (run 20, commit 548dfcd), and under the release bars (run 21). Its top
+  closed once the core reset synchronizer was fenced beside `rst_n`; that
+  placement also gave the top a clock tree one level shallower than run 17,
+  which had missed setup by 21.7 ps and recovery by 11.6 ps.
+- Revision B's own checks pass but for one: the floorplan check finds the
+  partitions at 61.0% and 58.5% utilization against about 55% and 52%.
+  The block has 19.0% more cells than revision A, against about 8%.
 - Revision B's abstracts and pin orders equal revision A's at every level
   (`make compare-revisions`).
-- `make signoff` from a clean clone has not yet completed a run of both
-  revisions (run 19).
+- `make signoff` from a clean clone of commit 548dfcd (run 22) had passed
+  revision A's partitions and was still running when this was written.
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates.
@@ -46,24 +45,24 @@ FF, with 5% OCV and 33 ps (setup) and 8 ps (hold) of uncertainty.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Core clock, setup at SS | 1,111 ps | +61.5 bank, +14.5 commit, +56.0 top (run 13, 397e003) | +16.5 bank, +2.1 commit, -21.7 top (run 17, 449396c) |
-| Hold at FF | met | +9.7, +3.7, +14.0 ps (run 13) | +10.3, +5.3, +14.6 ps top (run 17) |
-| Recovery at SS | met | met (run 13) | top -11.6 ps, core reset synchronizer (run 17) |
-| Flat timing across the hierarchy | met | setup +17.1, hold +4.0 ps (run 13) | setup -1.4 ps at SS, hold +5.5 ps at FF (run 17) |
-| Retire throughput | >= 7,900 per 1,000 cycles | 8,000 (run 13) | 8,000 (run 17) |
-| Retire latency | <= 5 cycles | 4 (run 13) | 5 (run 17) |
-| Outline | frozen | 105.432 x 45.384, 28.968 x 101.592, 301.104 x 150.552 um | same, frozen item passed (runs 16, 17) |
-| Pins and pin order | frozen | `views/` | equal to revision A at every level (run 17) |
-| Utilization at floorplan | A 51%, 49%; B about 55%, 52% | 51.2%, 49.5% (run 13) | 61.0%, 58.5% (run 17), missed |
-| Placed cells, block | about 8% over A in B | 93,434 (run 13) | 112,945, +20.9% (run 17) |
-| SLVT share | <= 35% of cells | 17.8% (run 13) | 15.2% (run 17) |
-| Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 13) | 29 chains, longest 346 (run 17) |
-| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% (run 13) | 0.44%, 0.27%, 1.69% top (run 17) |
-| Power at TT | -- | 19.6, 5.0, 92.6 mW (run 13) | 20.1, 5.9, 96.3 mW (run 17) |
-| Coverage | 90% lines and branches | 100% and 100% (run 13) | 100% and 100% (runs 16, 17) |
-| Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top (run 13) | 30/30 bank, 30/30 commit (run 17), 28/30 top (run 17) |
-| Release bars | nothing open | PASS at every level (run 14) | bank PASS; commit 25 of 30 mutants against 85%, upset runs do not count; top not run (run 18) |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 13) | PASS, PASS, OPEN (run 17) |
+| Core clock, setup at SS | 1,111 ps | +61.5 bank, +14.5 commit, +56.0 top (run 13, 397e003) | +16.5 bank, +2.1 commit, +46.1 top (run 20, 548dfcd) |
+| Hold at FF | met | +9.7, +3.7, +14.0 ps (run 13) | +10.3, +5.3, +14.9 ps (run 20) |
+| Recovery at SS | met | met (run 13) | top +97.8 ps, core reset synchronizer (run 20) |
+| Flat timing across the hierarchy | met | setup +17.1, hold +4.0 ps (run 13) | setup +20.9 ps at SS, hold +5.5 ps at FF (run 20) |
+| Retire throughput | >= 7,900 per 1,000 cycles | 8,000 (run 13) | 8,000 (run 20) |
+| Retire latency | <= 5 cycles | 4 (run 13) | 5 (run 20) |
+| Outline | frozen | 105.432 x 45.384, 28.968 x 101.592, 301.104 x 150.552 um | same, frozen item passed (run 20) |
+| Pins and pin order | frozen | `views/` | equal to revision A at every level (run 20) |
+| Utilization at floorplan | A 51%, 49%; B about 55%, 52% | 51.2%, 49.5% (run 13) | 61.0%, 58.5% (run 20), missed |
+| Placed cells, block | about 8% over A in B | 93,434 (run 13) | 111,226, +19.0% (run 20), missed |
+| SLVT share | <= 35% of cells | 17.8% (run 13) | 14.6% (run 20) |
+| Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 13) | 29 chains, longest 346 (run 20) |
+| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% (run 13) | 0.44%, 0.27%, 1.69% (run 20) |
+| Power at TT | -- | 19.6, 5.0, 92.6 mW (run 13) | 20.1, 5.9, 95.5 mW (run 20) |
+| Coverage | 90% lines and branches | 100% and 100% (run 13) | bank and commit 100% and 100%, top 99.6% and 99.4% (run 20) |
+| Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top (run 13) | 30/30 bank, 30/30 commit, 28/30 top (run 20) |
+| Release bars | nothing open | PASS at every level (run 14) | bank PASS, commit PASS (26 of 30 mutants by its own bench), top PASS (run 21) |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 13) | PASS, PASS, PASS (run 20) |
 
 ## Use
 
