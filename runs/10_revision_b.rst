@@ -303,8 +303,27 @@ machine, and one of 25650b3 was stopped at once, since its
 ``runs/signoff.csv`` still held run 17's figures of revision B's top. The
 clone of commit 548dfcd started at 16:22 UTC and is the run recorded here.
 
-When this record was written it had passed revision A's partitions and was
-signing off revision A's top; its result follows in a later commit.
+It ran for 134 minutes, alone on the machine after its first hour, and
+rebuilt every layout of both revisions with the same DEF checksums as the
+layouts of runs 13 and 20. Its verdicts:
+
+::
+
+   SIGNOFF PASS rob_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_commit: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fumarole_rob: 30 passed; not applicable: lock, frozen, antenna, faults
+   SIGNOFF PASS rob_commit-b: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_bank-b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fumarole_rob-b: 31 passed; not applicable: lock, antenna, faults
+   check_floorplan: FAIL rob_bank, 2 findings                  (revision B: 61.0% at floorplan, 64.3% placed)
+
+The lock item has nothing to compare in a clone that has no lock beside
+it. Every own check passed for revision A. For revision B, flat timing,
+the clock report, the layout check, scan shift and the reset check passed,
+and the floorplan check of ``rob_bank`` failed on its utilization, as in
+runs 17 and 20. That failure ends ``make signoff`` with an error, so the
+floorplan check of revision B's ``rob_commit`` (58.5% in run 20) did not
+run in this clone.
 
 Margins that revision B takes
 =============================

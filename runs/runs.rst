@@ -381,3 +381,6 @@ clean clone, which rebuilt the same layouts.
 
 Runs 13, 17 and 20 are whole sign-off runs of revisions A and B, and
 revision B's rows are marked (B). Run 20's partitions are run 17's layouts.
+Run 22 is ``make signoff`` from a clean clone of commit 548dfcd; it rebuilt
+the layouts of runs 13 and 20 with the same DEF checksums, so it has no
+rows of its own.

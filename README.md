@@ -30,8 +30,9 @@ revision A's outlines, pins and partition places (`runs/10_revision_b.rst`).
   The block has 19.0% more cells than revision A, against about 8%.
 - Revision B's abstracts and pin orders equal revision A's at every level
   (`make compare-revisions`).
-- `make signoff` from a clean clone of commit 548dfcd (run 22) had passed
-  revision A's partitions and was still running when this was written.
+- `make signoff` from a clean clone of commit 548dfcd (run 22) took 134
+  minutes and gave SIGNOFF PASS at all six levels of both revisions, with
+  the same layouts. It ends with an error at revision B's floorplan check.
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates.
