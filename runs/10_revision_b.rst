@@ -220,9 +220,10 @@ aim and removed nothing. The top's result is therefore a placement that
 happened to give a shallower tree, not a controlled change to the tree. A
 new placement of revision B's top should be checked for the tree's depth.
 
-The top's whole run at commit 548dfcd (layout of 699dbe9) gave SIGNOFF
-PASS, with the pending rows removed and the frozen exceptions cut to the
-cells that move. The partitions ran at commits a52fa44 (``rob_commit``) and
+The top's whole run with the inputs of commit 548dfcd (layout of 699dbe9;
+it ran from 25650b3 with that commit's ``runs/signoff.csv`` rows not yet
+committed) gave SIGNOFF PASS, with the pending rows removed and the frozen
+exceptions cut to the cells that move. The partitions ran at commits a52fa44 (``rob_commit``) and
 25650b3 (``rob_bank``), whose inputs for them equal 548dfcd's:
 
 ::
