@@ -102,6 +102,11 @@ GDS_EMPTY    := fakeregfile_*
 GDS_fumarole_rob := $(foreach part,$(PARTITIONS),$(PNR_DIR)/$(part)/5_final.gds)
 LEFS_fumarole_rob := $(foreach part,$(PARTITIONS),$(PNR_DIR)/$(part)/$(part).lef)
 
+# $(call stream,level,gds,log) streams the level's final DEF
+stream = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/$(1)/5_final.def GDS=$(2) ALLOW_EMPTY="$(GDS_EMPTY)" \
+  LEFS="$(CELL_LEFS) $(LEFS_$(1))" LAYOUTS="$(CELL_GDS) $(GDS_$(1))" \
+  $(PYTHON) flow/stream.py > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+
 # $(call pnr_stage,level,stage,previous stage,script)
 define pnr_stage
 
@@ -132,13 +137,25 @@ $(call pnr_stage,$(1),5_final,4_eco,finish.tcl)
 
 $(PNR_DIR)/$(1)/5_final.v $(PNR_DIR)/$(1)/5_final.spef: $(PNR_DIR)/$(1)/5_final.odb
 
-# The database is named too: make does not look again at the date of a
-# file that a rule without a recipe stands for.
-$(PNR_DIR)/$(1)/5_final.gds: $(PNR_DIR)/$(1)/5_final.odb $(PNR_DIR)/$(1)/5_final.def flow/stream.py $(GDS_$(1)) $(LEFS_$(1))
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/$(1)/5_final.def GDS=$$@ ALLOW_EMPTY="$(GDS_EMPTY)" \
-	  LEFS="$(CELL_LEFS) $(LEFS_$(1))" LAYOUTS="$(CELL_GDS) $(GDS_$(1))" \
-	  $(PYTHON) flow/stream.py > $(PNR_DIR)/$(1)/5_final_gds.log 2>&1 \
-	  || { tail -n 30 $(PNR_DIR)/$(1)/5_final_gds.log; exit 1; }
+# The GDS follows the content of the routed DEF, the streaming script and
+# the layouts and abstracts that it merges, and carries no date, so that a
+# stream of unchanged inputs is never redone and, if redone, equals the old
+# one byte for byte. The database is named too: make does not look again at
+# the date of a file that a rule without a recipe stands for.
+$(PNR_DIR)/$(1)/5_final_gds.sha: FORCE $(PNR_DIR)/$(1)/5_final.odb $(PNR_DIR)/$(1)/5_final.def $(GDS_$(1)) $(LEFS_$(1))
+	$$(call stamp,$(PNR_DIR)/$(1)/5_final.def flow/stream.py $(GDS_$(1)) $(LEFS_$(1)) $(CELL_GDS) $(CELL_LEFS),$(1) $(GDS_EMPTY))
+
+$(PNR_DIR)/$(1)/5_final.gds: $(PNR_DIR)/$(1)/5_final_gds.sha
+	$$(call stream,$(1),$$@,$(PNR_DIR)/$(1)/5_final_gds.log)
+
+# A second stream of the same DEF must equal the GDS byte for byte
+.PHONY: gds-repeat-$(1)
+
+gds-repeat-$(1): $(PNR_DIR)/$(1)/5_final.gds
+	$$(call stream,$(1),$(PNR_DIR)/$(1)/repeat.gds,$(PNR_DIR)/$(1)/repeat_gds.log)
+	cmp $(PNR_DIR)/$(1)/5_final.gds $(PNR_DIR)/$(1)/repeat.gds
+	@echo "gds-repeat: $(1) $$$$(sha256sum < $(PNR_DIR)/$(1)/5_final.gds | cut -c1-16) streamed twice, equal"
+	@rm $(PNR_DIR)/$(1)/repeat.gds
 
 endef
 

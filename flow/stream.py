@@ -138,5 +138,10 @@ if missing:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(output)
+# The library and every structure carry no date, so that a layout streamed
+# again gives the same bytes
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print(f"stream: {output}, top {top.name}, {len(masters)} masters, {len(list(layout.layer_indexes()))} layers")
