@@ -113,6 +113,13 @@ counts: $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)$(VARIANT)/netlist.v)
 	@paste $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)$(VARIANT)/counts.txt) \
 	  | awk '{ printf "%-16s %14s %14s %14s\n", $$1, $$2, $$4, $$6 }'
 
+# Revision B's cell area over revision A's by function, from both
+# revisions' netlists and layouts as built
+.PHONY: area-table
+
+area-table:
+	$(PYTHON) scripts/area_table.py --first build --second build/b
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
