@@ -161,15 +161,19 @@ proc edit_and_route {label edit} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [$inst getName]
     }
   }
 
+  # Cells are found again by name, since the edit may have removed some
   global_route -start_incremental
   set count [uplevel #0 $edit]
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
   check_placement -verbose
   connect_supplies
