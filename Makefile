@@ -239,18 +239,22 @@ compare-revisions: handoff build/b/src/applied
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-revision
+.PHONY: signoff own-checks signoff-revision
 
-# Both revisions, revision A first, since revision B starts from its layouts
+# Both revisions, revision A first, since revision B starts from its layouts:
+# every level to GDS and its hand-off views, the sign-off command on each,
+# both partitions side by side and the top after them, and every own check.
+# A failed step does not stop the rest; build/signoff-all/summary.txt holds
+# one line a step, and the target fails if any step failed.
 signoff:
-	$(MAKE) REV=a signoff-revision
-	$(MAKE) revb-source
-	$(MAKE) REV=b signoff-revision
+	scripts/signoff_all.sh a b
 
-# Every level of one revision to GDS and its hand-off views, which the top's
-# configuration compares with the committed ones, then the sign-off command
-# on each, both partitions side by side and the top after them, and the
-# project's own checks on the same layouts
+# The own checks of one revision on its layouts as they stand
+own-checks:
+	scripts/signoff_all.sh --checks-only $(REV)
+
+# One revision's layouts, views and sign-off runs, stopping at the first
+# failure
 SIGNOFF_CONFIG_a = signoff/$(1).toml
 SIGNOFF_CONFIG_b = signoff/b/$(1).toml
 
@@ -263,5 +267,3 @@ signoff-revision: layout
 	$(MAKE) handoff
 	$(MAKE) -j2 $(addprefix signoff-level-,$(PARTITIONS))
 	$(MAKE) signoff-level-fumarole_rob
-	$(MAKE) flat-timing clock-report check-layout scan-shift reset-check
-	$(foreach level,$(LEVELS),$(MAKE) check-floorplan-$(level) &&) true

@@ -1,0 +1,96 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff_all.sh: sign-off and own checks of both revisions
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+# Arguments
+# Revisions to run, a then b by default. With --checks-only the layouts,
+# views and sign-off runs are taken as they stand and only the own checks
+# run.
+checks_only=0
+revisions=()
+for argument in "$@"; do
+  case $argument in
+    --checks-only) checks_only=1 ;;
+    a|b)           revisions+=("$argument") ;;
+    *)             echo "signoff_all: unknown argument '$argument'"; exit 2 ;;
+  esac
+done
+[[ ${#revisions[@]} -eq 0 ]] && revisions=(a b)
+
+out=build/signoff-all
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+started=$(date +%s)
+
+# One step: its log in build/signoff-all, one summary line
+# A sign-off run passes only on its last line, SIGNOFF PASS.
+step() {
+  local revision=$1 level=$2 name=$3
+  shift 3
+  local log=$out/$revision.$level.$name.log
+  local status=PASS
+  if ! "$@" > "$log" 2>&1; then
+    status=FAIL
+  fi
+  if [[ $status == PASS && $name == signoff ]]; then
+    tail -n 1 "$log" | grep -q '^SIGNOFF PASS' || status=FAIL
+  fi
+  printf '%-4s %-13s %-18s %s\n' "$revision" "$level" "$name" "$status" | tee -a "$summary"
+  if [[ $status == FAIL ]]; then
+    tail -n 8 "$log" | sed 's/^/    /'
+  fi
+}
+
+levels=(rob_bank rob_commit fumarole_rob)
+
+for revision in "${revisions[@]}"; do
+  config_dir=signoff
+  build_dir=build
+  if [[ $revision == b ]]; then
+    config_dir=signoff/b
+    build_dir=build/b
+    step b block revb-source make revb-source
+  fi
+  flags=(REV=$revision)
+
+  # Layouts, views and the sign-off command
+  if [[ $checks_only -eq 0 ]]; then
+    step "$revision" block layout make "${flags[@]}" layout
+    step "$revision" block handoff make "${flags[@]}" handoff
+    step "$revision" rob_bank signoff signoff run $config_dir/rob_bank.toml &
+    step "$revision" rob_commit signoff run $config_dir/rob_commit.toml &
+    wait
+    step "$revision" fumarole_rob signoff run $config_dir/fumarole_rob.toml
+  fi
+
+  # Own checks of the whole hierarchy
+  step "$revision" block flat-timing make "${flags[@]}" flat-timing
+  step "$revision" block clock-report make "${flags[@]}" clock-report
+  step "$revision" block check-layout make "${flags[@]}" check-layout
+  step "$revision" block reset-check make "${flags[@]}" reset-check
+  step "$revision" fumarole_rob liberty-check make "${flags[@]}" liberty-check
+
+  # Own checks of each level
+  for level in "${levels[@]}"; do
+    step "$revision" "$level" check-floorplan make "${flags[@]}" check-floorplan-$level
+    step "$revision" "$level" scan-shift make "${flags[@]}" scan-shift SCAN_ARGS=levels=$level
+    step "$revision" "$level" gds-repeat make "${flags[@]}" gds-repeat-$level
+    step "$revision" "$level" handoff-sdc make "${flags[@]}" handoff-sdc-check-$level
+    if [[ $revision == b ]]; then
+      step b "$level" compare-revisions python3 scripts/compare_abstracts.py "$level" \
+        build/handoff/$level build/b/handoff/$level
+    fi
+  done
+done
+
+# Tally
+passed=$(grep -c ' PASS$' "$summary")
+failed=$(grep -c ' FAIL$' "$summary")
+minutes=$(( ($(date +%s) - started + 59) / 60 ))
+echo "signoff_all: $passed passed, $failed failed, $minutes minutes" | tee -a "$summary"
+[[ $failed -eq 0 ]]
