@@ -11,13 +11,15 @@ COMMIT_VIEWS := views$(if $(filter b,$(REV)),/b)
 # Views of one level
 # ----------------------------------------------------------------------------
 
-# Every level gets its GDS, routed netlist, constraints by mode, pin order,
-# one parasitics file a corner and a checked abstract. Each corner is
-# extracted in a session of its own, which for the top also writes that
+# Every level gets its GDS, routed netlist, constraints by mode and corner,
+# pin order, one parasitics file a corner and a checked abstract. Each corner
+# is extracted in a session of its own, which for the top also writes that
 # corner's timing view, and at the slow corner the abstract.
-HANDOFF_TOP := fumarole_rob
+HANDOFF_TOP   := fumarole_rob
+HANDOFF_MODES := func shift
 
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).v $(1).func.sdc $(1).shift.sdc \
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).v \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(1).$(mode).$(corner).sdc)) \
   pin_order.csv $(1).lef abstract.pass $(foreach corner,$(CORNERS),$(1)_$(corner).spef $(1)_$(corner).lib))
 
 # $(call handoff_session,level,timing views) runs one corner's session
@@ -39,10 +41,6 @@ $(HANDOFF_DIR)/$(1)/$(1).v: $(PNR_DIR)/$(1)/5_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
 $(HANDOFF_DIR)/$(1)/pin_order.csv: $(PNR_DIR)/$(1)/5_final.def scripts/pin_order.py
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/pin_order.py $$< $$@
@@ -59,6 +57,97 @@ $(HANDOFF_DIR)/$(1)/abstract.pass: $(HANDOFF_DIR)/$(1)/$(1).lef $(PNR_DIR)/$(1)/
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Each mode's constraints are written again from the routed level at every
+# corner, with each port budget's reference pin resolved into a plain value,
+# so that they stand without the sign-off helper. One session a mode and
+# corner, as sign-off times them.
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# The router reads an output budget with a reference pin otherwise than
+# sign-off does, so the values and their check come from OpenSTA, sign-off's
+# own timer, on the routed netlist.
+STA_RUN := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# $(call handoff_sdc,level,mode,corner)
+define handoff_sdc
+
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc.sha: FORCE $(PNR_DIR)/$(1)/5_final.odb $(VIEWS_$(1))
+	$$(call stamp,$(PNR_DIR)/$(1)/5_final.v $(PNR_DIR)/$(1)/5_final.spef constraints/$(1).$(2).sdc $(SDC_HELPER) \
+	  $(VIEWS_$(1)) flow/handoff_sdc.tcl $(call level_settings,$(1)) $(FLOW_COMMON),$(1) $(2) $(3) $(THREADS))
+
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc.sha
+	@echo "$(2) constraints of $(1) at $(3)"
+	@$$(call pnr_env,$(1)) SDC=constraints/$(1).$(2).sdc CORNER=$(3) OUTPUT=$$@ \
+	  $(STA_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/handoff_sdc_$(2)_$(3).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_DIR)/$(1)/handoff_sdc_$(2)_$(3).log; exit 1; }
+
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# Hand-off constraints against the project's
+# The routed netlist of a level is timed with its parasitics and the
+# corner's Liberty twice a mode and corner, with the hand-off constraints
+# and with the project's, and the worst setup and hold slack of every port
+# group must agree within 5 ps.
+# SDC_CHECK_SHIFT moves one setup budget of one hand-off file, named as in
+# rob_bank.func.slow:head_row:10, so that the check can be seen to fail;
+# its tables go to a folder of their own.
+SDC_CHECK_SHIFT :=
+SDC_CHECK_DIR   := $(HANDOFF_DIR)/sdc_check$(if $(SDC_CHECK_SHIFT),_shifted)
+SDC_CHECK_RUNS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(mode).$(corner)))
+
+# $(call sdc_check_shift,level,mode,corner) is the group and the shift in ps
+sdc_check_shift = $(if $(filter $(1).$(2).$(3),$(word 1,$(subst :, ,$(SDC_CHECK_SHIFT)))),\
+  $(wordlist 2,3,$(subst :, ,$(SDC_CHECK_SHIFT))))
+
+# $(call sdc_check_run,level,mode,corner,kind,constraints,shift)
+define sdc_check_run
+
+$(SDC_CHECK_DIR)/$(1).$(2).$(3).$(4).sha: FORCE $(PNR_DIR)/$(1)/5_final.odb $(5) $(VIEWS_$(1))
+	$$(call stamp,$(PNR_DIR)/$(1)/5_final.v $(PNR_DIR)/$(1)/5_final.spef $(5) $(SDC_HELPER) $(VIEWS_$(1)) \
+	  scripts/check_handoff_sdc.tcl $(call level_settings,$(1)) $(FLOW_COMMON),$(1) $(2) $(3) $(4) $(6) $(THREADS))
+
+$(SDC_CHECK_DIR)/$(1).$(2).$(3).$(4).csv: $(SDC_CHECK_DIR)/$(1).$(2).$(3).$(4).sha
+	@$$(call pnr_env,$(1)) CHECK_SDC=$(5) KIND=$(4) CORNER=$(3) SHIFT="$(strip $(6))" OUTPUT=$$@ \
+	  $(STA_RUN) scripts/check_handoff_sdc.tcl > $$(@:.csv=.log) 2>&1 \
+	  || { tail -n 30 $$(@:.csv=.log); exit 1; }
+
+endef
+
+define sdc_check_level
+
+.PHONY: handoff-sdc-check-$(1)
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+  $(call sdc_check_run,$(1),$(mode),$(corner),handoff,$(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc,$(call sdc_check_shift,$(1),$(mode),$(corner)))\
+  $(call sdc_check_run,$(1),$(mode),$(corner),project,constraints/$(1).$(mode).sdc,)))
+
+# Every mode and corner is compared, and the target fails after the last
+# summary line if any failed
+handoff-sdc-check-$(1): $(foreach run,$(SDC_CHECK_RUNS),$(SDC_CHECK_DIR)/$(1).$(run).handoff.csv $(SDC_CHECK_DIR)/$(1).$(run).project.csv)
+	@rm -f $(SDC_CHECK_DIR)/$(1).summary.txt; \
+	failed=0; \
+	for run in $(SDC_CHECK_RUNS); do \
+	  tclsh scripts/check_handoff_sdc.tcl "$(1) $$$${run/./ }" $(SDC_CHECK_DIR)/$(1).$$$$run.handoff.csv \
+	    $(SDC_CHECK_DIR)/$(1).$$$$run.project.csv >> $(SDC_CHECK_DIR)/$(1).summary.txt 2>&1 || failed=1; \
+	done; \
+	cat $(SDC_CHECK_DIR)/$(1).summary.txt; \
+	exit $$$$failed
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call sdc_check_level,$(level))))
+
+.PHONY: handoff-sdc-check
+
+handoff-sdc-check: $(addprefix handoff-sdc-check-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Partitions
