@@ -17,10 +17,13 @@ blocks themselves, and the core connects only to the top level. The ports,
 registers and behaviour are specified in the Fumarole-ROB interface
 specification, and the organization, floorplan and budgets in the
 Fumarole-ROB specification. Each figure below names the run that produced
-it, as numbered in the run records in ``runs/``. Revision A passed sign-off
-at all three levels in run 10, and again in run 11, a rebuild from a clean
-checkout. Revision B (section 12) is signed off at its partitions and open
-at the top (runs 16 and 17).
+it, as numbered in the run records in ``runs/``. Revision A is signed off:
+it passed sign-off at all three levels in run 10, in run 11, a rebuild from
+a clean checkout, and in run 13 with the locked outlines, and its own checks
+pass. Revision B (section 12) passes the sign-off command at all three
+levels with its frozen item (run 20), but is not signed off, because its
+own floorplan check fails at both partitions (61.0% and 58.5% utilization
+at the floorplan, against about 55% and 52%).
 
 2 Hand-off views
 ================
@@ -32,23 +35,23 @@ missing or out of date. The core needs only the top's views, and those of
 the partitions serve analysis inside the block. The table below lists the
 files of one level.
 
-==============  ========================  ==========================================
-View            File                      Content
-==============  ========================  ==========================================
-layout          ``LEVEL.gds``             routed layout, the partitions' layouts
-                                          merged into the top's
-netlist         ``LEVEL.v``               routed, with clock trees, scan chains and
-                                          port buffers
-constraints     ``LEVEL.func.sdc``,       functional and scan shift modes
-                ``LEVEL.shift.sdc``
-parasitics      ``LEVEL_CORNER.spef``     one file for each corner of section 3
-timing          ``LEVEL_CORNER.lib``      Liberty for each corner, functional mode
-abstract        ``LEVEL.lef``             outline, signal and supply pins,
-                                          obstructions, keep-out
-abstract check  ``abstract.pass``         the abstract matches the routed DEF
-pin order       ``pin_order.csv``         edge, position, name, direction, layer
-                                          and place of each signal pin
-==============  ========================  ==========================================
+==============  ==========================  ==========================================
+View            File                        Content
+==============  ==========================  ==========================================
+layout          ``LEVEL.gds``               routed layout, the partitions' layouts
+                                            merged into the top's
+netlist         ``LEVEL.v``                 routed, with clock trees, scan chains and
+                                            port buffers
+constraints     ``LEVEL.MODE.CORNER.sdc``   functional and scan shift modes, one file
+                                            a corner, with resolved port budgets
+parasitics      ``LEVEL_CORNER.spef``       one file for each corner of section 3
+timing          ``LEVEL_CORNER.lib``        Liberty for each corner, functional mode
+abstract        ``LEVEL.lef``               outline, signal and supply pins,
+                                            obstructions, keep-out
+abstract check  ``abstract.pass``           the abstract matches the routed DEF
+pin order       ``pin_order.csv``           edge, position, name, direction, layer
+                                            and place of each signal pin
+==============  ==========================  ==========================================
 
 The top's netlist instantiates ``rob_bank`` and ``rob_commit``, whose
 netlists are in the partitions' folders. ``make handoff-commit`` copies the
@@ -58,6 +61,23 @@ top's Liberty differs by more than 5 ps from flat timing of the three
 routed netlists at the slow or fast corner. Revision B is built with ``make
 layout-b`` and then ``make REV=b handoff`` into ``build/b/handoff/LEVEL/``,
 and its committed copies go to ``views/b/LEVEL/``.
+
+Each level's constraints are delivered for each mode and corner as
+``LEVEL.MODE.CORNER.sdc``, where MODE is ``func`` or ``shift``. They hold
+the project's constraints with every port budget resolved on the routed
+level at that corner, so no helper script is needed to read them. Each
+budget counts from the ideal clock edge and includes the clock's arrival at
+the level's reference register, the register nearest the mean clock
+arrival, whose name and arrivals are given in a comment. A ``-max`` value
+includes the late arrival and a ``-min`` value the early one, for inputs
+and outputs alike, as OpenSTA times a budget given against a reference
+register, without clock pessimism removal. The files propagate the clocks,
+must be timed that way, and hold only for the routed layout that they were
+written from. ``make handoff-sdc-check`` times each routed netlist in
+OpenSTA with its parasitics and the corner's Liberty, once with these files
+and once with the project's constraints, and fails unless every port group
+is timed in both runs with worst setup and hold slacks within 5 ps. At
+every level, mode and corner of both revisions they agree within 0.01 ps.
 
 3 Corners and libraries
 =======================
@@ -364,13 +384,15 @@ of committed-map row 59, which only moves that row's update by half a
 cycle, so no test at the interface can detect it in a simulation without
 delays.
 
-The constraints source the sign-off command's procedure for the mean clock
-arrival, so a core-level timer must supply ``at_mean_arrival`` or replace
-those two lines with the block's arrival. The parasitics files hold one
-extraction for all corners (section 3).
+The project's constraints in ``constraints/`` source the sign-off
+command's procedure for the mean clock arrival; the hand-off files of
+section 2 stand without it. The reference register of the hand-off files is
+chosen on the flow's extraction, and sign-off extracts again, so a
+``head_row`` slack of ``rob_commit`` reads about 3 ps apart between the
+two. The parasitics files hold one extraction for all corners (section 3).
 
 Revision B gives SIGNOFF PASS at every level, under the release bars too
-(runs 20 and 21). Its top meets timing only since its core reset
+(runs 20 and 21), and is not signed off while its floorplan check fails. Its top meets timing only since its core reset
 synchronizer is fenced beside ``rst_n``; with that placement its clock tree
 came out one level shallower than in run 17, which missed setup and
 recovery (``runs/10_revision_b.rst``). A new placement of revision B's top

@@ -11,10 +11,13 @@ control and fault capture.
 
 ![Routed top level of revision A: bank partitions (blue) around the commit column, SRAMs (dark), top-level cells (orange), top-level wiring and the process-monitor keep-out (hatched)](runs/fumarole_rob_route.png)
 
-**Release 1.0: revisions A and B are signed off at every level.** Release
-1.0 is the commit that holds this status. Revision A's RTL was frozen at
-commit bfe066c. Revision B, the machine check of specification section 11,
-is built from revision A's checkout by the patches in `eco/revb`, inside
+**Release 1.0: revision A is signed off. Revision B passes the sign-off
+command at every level with its frozen item, but is not signed off**,
+because its own floorplan check fails at both partitions: `rob_bank` is at
+61.0% utilization at the floorplan and `rob_commit` at 58.5%, against about
+55% and 52% (`signoff/pending`). Revision A's RTL was frozen at commit
+bfe066c. Revision B, the machine check of specification section 11, is
+built from revision A's checkout by the patches in `eco/revb`, inside
 revision A's outlines, pins and partition places (`runs/10_revision_b.rst`).
 
 - Revision A gave SIGNOFF PASS at every level with the locked outlines
@@ -25,14 +28,16 @@ revision A's outlines, pins and partition places (`runs/10_revision_b.rst`).
   closed once the core reset synchronizer was fenced beside `rst_n`; that
   placement also gave the top a clock tree one level shallower than run 17,
   which had missed setup by 21.7 ps and recovery by 11.6 ps.
-- Revision B's own checks pass but for one: the floorplan check finds the
-  partitions at 61.0% and 58.5% utilization against about 55% and 52%.
-  The block has 19.0% more cells than revision A, against about 8%.
-- Revision B's abstracts and pin orders equal revision A's at every level
-  (`make compare-revisions`).
-- `make signoff` from a clean clone of commit 548dfcd (run 22) took 134
-  minutes and gave SIGNOFF PASS at all six levels of both revisions, with
-  the same layouts. It ends with an error at revision B's floorplan check.
+- Revision B's own checks pass but for the floorplan check of both
+  partitions. The block has 19.0% more cells than revision A, against about
+  8%. Where that area went is measured by function in run 24
+  (`runs/11_revision_b_area.rst`).
+- Revision B's abstracts and pin orders equal revision A's at every level.
+- `make signoff` from a clean clone of commit 1a8dedc with the lock beside
+  it (run 23) took 98 minutes alone on its machine and gave SIGNOFF PASS at
+  all six levels with the lock item passed; it ended on revision B's
+  floorplan check. Run 22, from commit 548dfcd, took 134 minutes on a
+  machine shared with other sign-off runs.
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates.
@@ -76,12 +81,14 @@ docutils. The build folder `build/` may be a link to a cache folder.
 |---|---|
 | `make ci` | the test command: function checks of both revisions, placement of `rob_bank` with its floorplan check, equivalence and scan shift, early sign-off, project tests |
 | `make layout` | every level of revision A to GDS, partition views, picture |
-| `make handoff` | revision A's hand-off views of every level in `build/handoff/LEVEL` (GDS, netlist, SPEF per corner, SDC per mode, pin order, LEF, Liberty per corner) |
+| `make handoff` | revision A's hand-off views of every level in `build/handoff/LEVEL` (GDS, netlist, SPEF and Liberty per corner, stand-alone SDC per mode and corner, pin order, LEF) |
 | `make layout-b`, `make REV=b handoff` | revision B's layouts from revision A's, and its views in `build/b/handoff/LEVEL` |
-| `make signoff` | both revisions to GDS and views, the sign-off of every level and the own checks, revision A first |
-| `make flat-timing clock-report check-layout scan-shift reset-check` | the own checks on the latest layouts (`REV=b` for revision B) |
+| `make signoff` | both revisions to GDS and views, the sign-off of every level and every own check, revision A first; it runs every step to the end, writes one line a step to `build/signoff-all/summary.txt` and fails if any step failed |
+| `make own-checks` | every own check of one revision (`REV=b` for revision B) on its layouts as they stand |
+| `make flat-timing clock-report check-layout scan-shift reset-check` | single own checks on the latest layouts (`REV=b` for revision B) |
 | `make liberty-check`, `make compare-revisions` | the top's Liberty against flat timing; revision B's abstracts and pin orders against revision A's |
-| `make synth`, `make equiv`, `make pin-order` | synthesis, equivalence with the RTL, pin order |
+| `make handoff-sdc-check`, `make gds-repeat-LEVEL` | the stand-alone SDC against the project's constraints; a second stream of a level's DEF against its GDS |
+| `make synth`, `make equiv`, `make pin-order`, `make area-table` | synthesis, equivalence with the RTL, pin order, revision B's area by function |
 
 ## Contents
 
