@@ -27,6 +27,9 @@ summary=$out/summary.txt
 : > "$summary"
 started=$(date +%s)
 
+# Views and the hand-off constraints' sessions are single timing runs of a
+# few minutes each, so make runs four at a time.
+
 # One step: its log in build/signoff-all, one summary line
 # A sign-off run passes only on its last line, SIGNOFF PASS.
 step() {
@@ -61,7 +64,7 @@ for revision in "${revisions[@]}"; do
   # Layouts, views and the sign-off command
   if [[ $checks_only -eq 0 ]]; then
     step "$revision" block layout make "${flags[@]}" layout
-    step "$revision" block handoff make "${flags[@]}" handoff
+    step "$revision" block handoff make -j4 "${flags[@]}" handoff
     step "$revision" rob_bank signoff signoff run $config_dir/rob_bank.toml &
     step "$revision" rob_commit signoff run $config_dir/rob_commit.toml &
     wait
@@ -80,7 +83,7 @@ for revision in "${revisions[@]}"; do
     step "$revision" "$level" check-floorplan make "${flags[@]}" check-floorplan-$level
     step "$revision" "$level" scan-shift make "${flags[@]}" scan-shift SCAN_ARGS=levels=$level
     step "$revision" "$level" gds-repeat make "${flags[@]}" gds-repeat-$level
-    step "$revision" "$level" handoff-sdc make "${flags[@]}" handoff-sdc-check-$level
+    step "$revision" "$level" handoff-sdc make -j4 "${flags[@]}" handoff-sdc-check-$level
     if [[ $revision == b ]]; then
       step b "$level" compare-revisions python3 scripts/compare_abstracts.py "$level" \
         build/handoff/$level build/b/handoff/$level
