@@ -51,20 +51,25 @@ step() {
 
 levels=(rob_bank rob_commit fumarole_rob)
 
-for revision in "${revisions[@]}"; do
-  config_dir=signoff
-  build_dir=build
+# Layouts and views of one revision
+build_revision() {
+  local revision=$1
   if [[ $revision == b ]]; then
-    config_dir=signoff/b
-    build_dir=build/b
     step b block revb-source make revb-source
   fi
-  flags=(REV=$revision)
+  step "$revision" block layout make REV=$revision layout
+  step "$revision" block handoff make -j4 REV=$revision handoff
+}
 
-  # Layouts, views and the sign-off command
+# The sign-off command on every level, both partitions side by side and the
+# top after them, then every own check
+judge_revision() {
+  local revision=$1
+  local config_dir=signoff
+  [[ $revision == b ]] && config_dir=signoff/b
+  local flags=(REV=$revision)
+
   if [[ $checks_only -eq 0 ]]; then
-    step "$revision" block layout make "${flags[@]}" layout
-    step "$revision" block handoff make -j4 "${flags[@]}" handoff
     step "$revision" rob_bank signoff signoff run $config_dir/rob_bank.toml &
     step "$revision" rob_commit signoff run $config_dir/rob_commit.toml &
     wait
@@ -79,6 +84,7 @@ for revision in "${revisions[@]}"; do
   step "$revision" fumarole_rob liberty-check make "${flags[@]}" liberty-check
 
   # Own checks of each level
+  local level
   for level in "${levels[@]}"; do
     step "$revision" "$level" check-floorplan make "${flags[@]}" check-floorplan-$level
     step "$revision" "$level" scan-shift make "${flags[@]}" scan-shift SCAN_ARGS=levels=$level
@@ -89,7 +95,25 @@ for revision in "${revisions[@]}"; do
         build/handoff/$level build/b/handoff/$level
     fi
   done
-done
+}
+
+# Revision B starts from revision A's final layouts and views, so it is
+# built once they stand; its sign-off then runs beside revision A's.
+if [[ $checks_only -eq 1 ]]; then
+  for revision in "${revisions[@]}"; do
+    judge_revision "$revision"
+  done
+elif [[ "${revisions[*]}" == "a b" ]]; then
+  build_revision a
+  judge_revision a &
+  (build_revision b && judge_revision b) &
+  wait
+else
+  for revision in "${revisions[@]}"; do
+    build_revision "$revision"
+    judge_revision "$revision"
+  done
+fi
 
 # Tally
 passed=$(grep -c ' PASS$' "$summary")
