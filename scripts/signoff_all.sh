@@ -71,9 +71,9 @@ judge_revision() {
 
   if [[ $checks_only -eq 0 ]]; then
     step "$revision" rob_bank signoff signoff run $config_dir/rob_bank.toml &
-    step "$revision" rob_commit signoff run $config_dir/rob_commit.toml &
+    step "$revision" rob_commit signoff signoff run $config_dir/rob_commit.toml &
     wait
-    step "$revision" fumarole_rob signoff run $config_dir/fumarole_rob.toml
+    step "$revision" fumarole_rob signoff signoff run $config_dir/fumarole_rob.toml
   fi
 
   # Own checks of the whole hierarchy
