@@ -129,17 +129,42 @@ foreach sram [find_macros_of fakeregfile_64x64] {
   lappend macro_clock_pins $sram $root_name $pins
 }
 
+# Roots at the clock pins
+# The tree builder puts a clock's root where the sinks pull it, and the wire
+# from the pin to there runs on the port's own driver. A level that lists
+# clocks in cts_pin_roots gets a root buffer beside each of their pins first.
+# The builder keeps it, puts its own root between the port and it, and
+# builds the tree below it. The name follows the builder's buffers.
+if {[info exists cts_pin_roots]} {
+  set core [$block getCoreArea]
+  foreach name $cts_pin_roots {
+    set pin_box [[$block findBTerm $name] getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 1000) / 1000.0}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 1000) / 1000.0 + 1.0}]
+    set root [insert_buffer -net $name -buffer_cell $cts_root_buffer -location [list $x $y] \
+      -buffer_name clkbuf_root_$name -net_name ${name}_root]
+    set_dont_touch $root
+    puts [format "cts: %s root %s at (%.3f %.3f)" $name [get_full_name $root] $x $y]
+  }
+  detailed_placement
+}
+
 # Clock trees
 # One tree builder run takes clk and aclk together and balances both to one
 # insertion delay. Clock gates stay as instantiated, so their test enable
-# stays on scan_en.
+# stays on scan_en. A level may give the buffers above the leaves one cell.
+set tree_options {}
+if {[info exists cts_tree_buffer]} {
+  lappend tree_options -tree_buf $cts_tree_buffer
+}
 clock_tree_synthesis \
   -buf_list             $cts_buffers \
   -root_buf             $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size \
   -max_skew             $cts_max_skew \
   -max_slew             $cts_max_slew \
-  -no_gate_clones
+  -no_gate_clones \
+  {*}$tree_options
 
 # Leaf buffer nearest a pin
 # A leaf buffer qualifies when it reaches the clock net through buffers and
@@ -327,5 +352,74 @@ report_stage 3_cts $corners
 check_unconstrained $results/reports/3_cts_unconstrained.rpt
 check_macros [planned_orients]
 check_supplies
+
+# Tree bound
+# Where a level bounds a clock's tree, the stage stops before it saves the
+# database if the tree has more buffer levels from the pin to any register
+# of that clock, a later mean arrival or a wider spread of arrivals than the
+# bound. Clock gates are passed and not counted, and arrivals are the late
+# ones at the slow corner on placement estimates.
+proc clock_levels {iterm} {
+  set levels 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq {}} {
+      return $levels
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      incr levels
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "clock path of [[$iterm getInst] getName] passes $master [$inst getName]"
+    }
+  }
+  error "clock path of [[$iterm getInst] getName] is over 64 cells deep"
+}
+
+if {[info exists cts_bound_clock]} {
+  set arrivals {}
+  set depths   {}
+  foreach pin [all_registers -clock [get_clocks $cts_bound_clock] -clock_pins] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_macro]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+    set iterm [[$block findInst [get_full_name $inst]] findITerm [get_property $pin lib_pin_name]]
+    lappend depths [clock_levels $iterm]
+  }
+  if {[llength $arrivals] == 0} {
+    error "tree bound: no register of $cts_bound_clock"
+  }
+  set fewest  [tcl::mathfunc::min {*}$depths]
+  set most    [tcl::mathfunc::max {*}$depths]
+  set mean    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set spread  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  puts [format "cts_bound: %s %d registers, levels %d to %d (at most %d), mean arrival %.1f ps (at most %.1f), skew %.1f ps (at most %.1f)" \
+    $cts_bound_clock [llength $arrivals] $fewest $most $cts_level_limit $mean $cts_insertion_limit $spread $cts_skew_limit]
+  set misses {}
+  if {$most > $cts_level_limit} {
+    lappend misses "$most levels"
+  }
+  if {$mean > $cts_insertion_limit} {
+    lappend misses [format "mean arrival %.1f ps" $mean]
+  }
+  if {$spread > $cts_skew_limit} {
+    lappend misses [format "skew %.1f ps" $spread]
+  }
+  if {[llength $misses] > 0} {
+    error "tree of $cts_bound_clock over its bound: [join $misses {, }]"
+  }
+}
 
 save_stage 3_cts
