@@ -3,11 +3,33 @@
 # ============================================================================
 
 # Clock tree
-# Revision B's own clk registers at the top arrive about 25 ps after the
-# mean over the whole hierarchy at SS, where the partitions' 6,900 flops
-# set the mean. aclk is aimed that much ahead of the top's own clk
-# registers, so that it meets the hierarchy's mean as in revision A.
+# aclk is aimed 25 ps ahead of the top's own clk registers, which arrived
+# that much after the hierarchy's mean at SS before the tree below was
+# planned. On the planned tree they arrive at the mean, and aclk lies 12 ps
+# ahead of it at SS. One more delay buffer would put aclk 12 ps behind it.
 set clock_delay_lead    25
+
+# The top's own registers are balanced against the partitions' flops, which
+# lie 150 to 200 ps behind their clock pins at SS, so the time at which the
+# trunk reaches those pins sets the depth of the whole tree. The builder
+# placed its root 71 um from the clk pin in run 17 and 45 um in run 20, on
+# the port's driver, and took a BUFx4 into the trunk in run 17. The bank
+# pins then saw the clock at 204 and 163 ps, and the top's registers at 434
+# and 380 ps. With a root at the pin and a trunk of BUFx12 alone, the bank
+# pins see it at 154 to 162 ps on the placements of both runs.
+set cts_pin_roots       {clk}
+set cts_tree_buffer     BUFx12_ASAP7_75t_L
+
+# Tree bound
+# The planned tree has two root buffers at the pin, the banks' clock pins
+# at level 3, the commit partition's at 4 and the top's registers at 7 or 8,
+# 357 to 366 ps late at SS on placement estimates. Routing widened the
+# spread of late arrivals by 7 ps on this tree and by 26 ps on run 20's,
+# and port registers must stay within 30 ps of the mean at sign-off.
+set cts_bound_clock     clk
+set cts_level_limit     8
+set cts_insertion_limit 375
+set cts_skew_limit      15
 
 # Reset synchronizer at its pin
 # The reset inputs' bound of 500 ps counts from the mean clock arrival at
