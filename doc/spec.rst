@@ -673,7 +673,11 @@ partition, one status parity flop a entry with its generator and checker
 (about 1.6 um2 an entry, 205 um2 a partition), and in ``rob_commit`` the
 word parity check of eight 64-bit words and the cut of a group (about
 100 um2). The utilizations of revision B below are estimates from those
-areas.
+areas. Synthesis of revision B's bank partition at commit 84e7aae measured
+2,652 um2 against revision A's 2,230 um2, so the status parity takes
+422 um2 a partition. Synthesis without the ninth bit puts about 200 um2 of
+it in the twelve-port writeback select, which the estimate did not count.
+The floorplan utilization of that build is 60.6%.
 
 ==============  ===================  ===================  =========  =========
 Level           Die (um)             Core (um)            A          B (est.)
@@ -736,26 +740,32 @@ buffer flushes with cause 6'h30 and the failing entry's index.
 
 Each entry has one status parity flop. It covers the entry's nine status
 flops, the eight writeback bits and the serializing copy, at even parity.
+Each entry forms one carried parity, the XOR of its parity flop and its
+eight status bits, which serves both the writeback and the check. The table
+below gives what the parity flop is written with.
 
 =============  =============================================================
 Event          Parity flop written with
 =============  =============================================================
 allocation     the serializing flag, as the eight status bits are cleared
-writeback      old parity XOR old status bits XOR new status bits
+writeback      carried parity XOR parity of the new status bits
 =============  =============================================================
 
-A writeback therefore keeps an error that was already present. Parity is
-never generated from the stored flag or the stored bits alone: an upset of
-the serializing copy before completion would otherwise be covered by fresh
+The parity of the new status bits is formed once for each writeback port,
+from its status byte, and is selected with the byte through the twelve-port
+select as a ninth bit. Because the carried parity includes the old bits, a
+writeback keeps an error that was already present. Parity is never
+generated from the stored flag or the stored bits alone: an upset of the
+serializing copy before completion would otherwise be covered by fresh
 parity at the writeback, and the entry would retire in the middle of a
 group with no machine check.
 
-Each entry's check is the XOR of its nine status flops and its parity flop,
-formed from its own flops in parallel with the row decode. An error forces
-the entry's loop triple to redirect and not retirable, so that the loop
-gains no gate after the select. The entry stops its group and, in slot 0,
-flushes with cause 6'h31. ``head_parity_err`` tells ``rob_commit`` which
-cause to use.
+Each entry's check is its carried parity XOR its serializing copy, which
+covers all ten flops and is formed from the entry's own flops in parallel
+with the row decode. An error forces the entry's loop triple to redirect
+and not retirable, so that the loop gains no gate after the select. The
+entry stops its group and, in slot 0, flushes with cause 6'h31.
+``head_parity_err`` tells ``rob_commit`` which cause to use.
 
 11.3 Machine-check stop and spare stage
 ---------------------------------------
