@@ -12,7 +12,10 @@ with the concrete case that fails, and each was fixed in the plan before the
 specification was written. Finding R12 was found later, while the flush
 bound was derived for the interface specification, and it changed that
 bound. A second review of the plan, against the design as built, gave
-findings R13 to R16 and found R12 again.
+findings R13 to R16 and found R12 again. Revision B's shared carried
+parity (specification section 11.2) was reviewed in the same way, by a
+reviewer given only the requirements, the specification and revision B's
+patch, and gave findings R17 to R20.
 
 The table below lists the findings, their fixes and the test or run that
 covers each. Runs named ``+test=NAME`` are runs of the top-level testbench.
@@ -106,3 +109,24 @@ covers each. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - Chain counts freeze with revision A's pins. With revision B's spare stage (336 flops) and parity check, ``rob_commit`` would hold 1,689 scan flops, 422 a chain in four chains.
      - ``rob_commit`` has five chains from revision A on. Revision B's flops are counted for every level in specification section 6.3, each within 400 a chain.
      - Floorplan check of chain count and length per level; scan shift through all 29 chains.
+   * - R17
+     - medium
+     - Section 10.2 gave revision B's bank partition 55% at the floorplan, while the patch's structure needs about 420 um2 a partition (1,408 select cells for the ninth bit alone), which is 60.6%.
+     - Section 10.2 now gives the measured area of each function and the utilization of each build, and the miss stands in ``signoff/pending`` until a build meets the target.
+     - Area table (run 24) and the floorplan check of every build of revision B.
+   * - R18
+     - medium
+     - Section 10.2 gave ``rob_commit`` about 100 um2 for revision B and left out the spare stage that section 11.3 adopts: 392 flops more, about 200 um2 and 57% in all.
+     - Section 10.2 counts the spare stage with its measured area.
+     - Area table (run 24) and the floorplan check of every build of revision B.
+   * - R19
+     - low
+     - Section 6.3 counted 1,689 scan flops in revision B's ``rob_commit`` and 338 a chain; the patch gives 1,729 and 346, and each slot of the spare stage holds 43 bits, not 42.
+     - Sections 6.3 and 11.3 now give 1,729 flops, 346 in the longest chain and 43 bits a slot.
+     - Floorplan check of chain count and length, and scan shift through all 29 chains.
+   * - R20
+     - low
+     - The shared carried parity has nine inputs, so each entry's check takes five XOR levels where the former ten-input XOR took four, on the path from the status flops through the head select to ``head_triple``.
+     - None: the path meets its budget with the extra level, and the shared form is 20.6 um2 a partition smaller than the former four-level form. The four-level alternative that shares the eight-bit term, one XOR2 more an entry, was not built.
+     - Sign-off slack of revision B's bank partition at SS on the ``head_triple`` outputs.
+

@@ -298,20 +298,20 @@ In shift mode both clock ports carry a 100 MHz scan clock, and
 
 The chain count of every level is frozen with revision A's pins, so it is
 set for revision B's flops as well. The table below counts the scan flops of
-both revisions. Revision A's counts are those of synthesis at the RTL
-freeze. Revision B's count for ``rob_commit`` includes the spare stage
-(section 11.3), which is built only if the word parity check does not fit
-in C3. Four chains would then hold 422 flops each, so ``rob_commit`` has
-five.
+both revisions as the layouts of run 20 hold them. Revision B's count for
+``rob_commit`` includes the spare stage (section 11.3), 43 flops a slot,
+and the flush entry with its PC, less revision A's tail register. Four
+chains would hold 433 flops each, so ``rob_commit`` has five.
 
-============  ========  ===================================  ========  ======  =============
-Level         A flops   Added in revision B                  B flops   Chains  Longest, B
-============  ========  ===================================  ========  ======  =============
-rob_bank      1,164     128 status parity                    1,292     4       323
-rob_commit    1,337     336 spare stage, 16 check and stop   1,689     5       338
-top, clk      922       128 capture registers                1,050     6       175
-top, aclk     72        none                                 72        2       36
-============  ========  ===================================  ========  ======  =============
+============  ========  ======================================  ========  ======  =============
+Level         A flops   Added in revision B                     B flops   Chains  Longest, B
+============  ========  ======================================  ========  ======  =============
+rob_bank      1,164     128 status parity                       1,292     4       323
+rob_commit    1,337     344 spare stage, 48 flush entry, PC,    1,729     5       346
+                        check and stop
+top, clk      922       78 capture registers, 16 word parity    1,016     6       170
+top, aclk     72        none                                    72        2       36
+============  ========  ======================================  ========  ======  =============
 
 7 Timing budgets
 ================
@@ -773,9 +773,9 @@ entry stops its group and, in slot 0, flushes with cause 6'h31.
 A word parity error is found one stage after its group was decided. The
 check of eight 64-bit words, the cut of the group and the squash of the
 next group are estimated at about 800 ps of C3. If they do not fit, the
-check moves to the spare stage, a register of 42 bits for each slot (valid,
-index, destination and its valid bit, new and previous register, store and
-class) between the rotation and the outputs. Two groups are then squashed
+check moves to the spare stage, a register of 43 bits for each slot (valid,
+index, destination and its valid bit, new and previous register, store,
+class and the slot's parity error) between the rotation and the outputs. Two groups are then squashed
 and a completion at the head retires five cycles after it arrives, which is
 the requirement's limit.
 
