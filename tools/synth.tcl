@@ -4,8 +4,8 @@
 
 # Arguments
 # Word pairs from tools.mk: level, out, sdc, rtl, libs, lefs, rc, threads,
-# boxes and defines.
-set options [dict create boxes {} defines {}]
+# boxes and defines, and from the Makefile a revision's settings of the level.
+set options [dict create boxes {} defines {} settings {}]
 foreach {key value} $argv {
   dict set options $key $value
 }
@@ -45,6 +45,12 @@ set_dont_use {
   DFF*_ASAP7_75t_SL
 }
 
+# A revision's own cells and options, read over the above
+set synthesize_options {}
+if {[dict get $options settings] ne {}} {
+  source [dict get $options settings]
+}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -79,7 +85,7 @@ if {[llength $gates] > 0} {
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+synthesize {*}$synthesize_options -stages $out/stages
 
 write_netlist $out/netlist.v
 
