@@ -98,13 +98,18 @@ synth: $(addprefix synth-,$(LEVELS))
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%$(VARIANT)/netlist.v
 
+# Revision B's partitions take settings of their own, which the synthesis
+# script reads over its common ones; revision A and the top take none.
+SYNTH_SETTINGS   := $(if $(filter b,$(REV)),tools/synth_revb.tcl)
+synth_settings    = $(if $(filter $(1),$(PARTITIONS)),$(SYNTH_SETTINGS))
+
 $(SYNTH_DIR)/%$(VARIANT)/inputs.sha: FORCE
-	$(call stamp,$(RTL) constraints/$*.func.sdc $(LIBS) $(LEFS) $(RC_FILE) tools/tools.mk tools/synth.tcl,$* $(BOXES_$*) $(DEFINES))
+	$(call stamp,$(RTL) constraints/$*.func.sdc $(LIBS) $(LEFS) $(RC_FILE) tools/tools.mk tools/synth.tcl $(call synth_settings,$*),$* $(BOXES_$*) $(DEFINES))
 
 $(SYNTH_DIR)/%$(VARIANT)/netlist.v: $(SYNTH_DIR)/%$(VARIANT)/inputs.sha
 	@rm -rf $(@D)/stages
 	@echo "synthesis of $*$(VARIANT)"
-	@$(call synth_run,$*,$(@D),constraints/$*.func.sdc,$(BOXES_$*),$(DEFINES)) > $(@D)/synth.log 2>&1 \
+	@$(call synth_run,$*,$(@D),constraints/$*.func.sdc,$(BOXES_$*),$(DEFINES)) $(addprefix settings ,$(call synth_settings,$*)) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@grep -h '^Note: \[FLOW-040\]' $(@D)/synth.log || true
 
