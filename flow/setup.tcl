@@ -76,10 +76,15 @@ proc load_views {} {
 # scan swap and the clock gate wrapper.
 # The platform's clock wire value (51 ohm/um) is an average over layers;
 # clock nets are routed on M5 and above, so they take M5's.
+# A level whose synthesis uses some of the barred xp cells names them in
+# repair_free_cells, so that repair keeps and resizes them like any other.
 proc set_design_rules {} {
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+  if {[info exists ::repair_free_cells]} {
+    unset_dont_use $::repair_free_cells
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 

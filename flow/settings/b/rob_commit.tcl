@@ -1,0 +1,16 @@
+# ============================================================================
+# rob_commit.tcl: revision B settings of the commit partition
+# ============================================================================
+
+# Half-drive cells
+# Revision B's synthesis builds the word parity trees and the slot selects
+# from these xp5 cells, which the platform bars to ease routing. Repair
+# chooses among the same cells, so that it may keep a size that synthesis
+# chose where it swaps threshold voltage or resizes.
+set repair_free_cells {
+  XOR2xp5_ASAP7_75t_*    XNOR2xp5_ASAP7_75t_*   NAND2xp5_ASAP7_75t_*
+  AOI21xp5_ASAP7_75t_*   AOI211xp5_ASAP7_75t_*  AOI22xp5_ASAP7_75t_*
+  AOI221xp5_ASAP7_75t_*  AOI322xp5_ASAP7_75t_*  OAI21xp5_ASAP7_75t_*
+  OAI211xp5_ASAP7_75t_*  OAI22xp5_ASAP7_75t_*   OAI221xp5_ASAP7_75t_*
+  O2A1O1Ixp5_ASAP7_75t_* MAJIxp5_ASAP7_75t_*    HAxp5_ASAP7_75t_*
+}
