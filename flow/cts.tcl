@@ -335,6 +335,7 @@ puts "cts: scan_en tree of [llength $enable_nets] nets, largest fanout $worst_fa
 # Constraints behind the tree
 read_built_sdc
 estimate_parasitics -placement
+restate_reference_budgets
 
 # Repair at both corners
 # Setup first at the slow corner, then hold at both with a margin for
@@ -348,6 +349,7 @@ connect_supplies
 
 # Reports and checks
 estimate_parasitics -placement
+restate_reference_budgets
 report_stage 3_cts $corners
 check_unconstrained $results/reports/3_cts_unconstrained.rpt
 check_macros [planned_orients]

@@ -40,6 +40,7 @@ proc read_extraction {name} {
   foreach corner $::corners {
     read_spef -corner $corner $::results/$name.spef
   }
+  restate_reference_budgets
 }
 
 # Hold ends under the aim, as {pin slack} pairs

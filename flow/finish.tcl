@@ -36,4 +36,5 @@ write_verilog -remove_cells $fill_cells $results/5_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_final.spef
 read_spef $results/5_final.spef
+restate_reference_budgets
 report_stage 5_final $corners

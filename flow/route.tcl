@@ -20,6 +20,7 @@ global_route -congestion_report_file $report_dir/4_route_congestion.rpt -verbose
 
 # Repair on global routes
 estimate_parasitics -global_routing
+restate_reference_budgets
 report_stage 4_groute_before $corners
 global_route -start_incremental
 repair_design
@@ -30,6 +31,7 @@ check_placement
 connect_supplies
 global_route -end_incremental
 estimate_parasitics -global_routing
+restate_reference_budgets
 report_stage 4_groute $corners
 
 # Detailed routing starts only from a layout that nearly meets timing

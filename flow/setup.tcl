@@ -146,8 +146,138 @@ proc instance_area {{kind all}} {
 # The port budgets then count from the mean arrival of the built tree.
 proc read_built_sdc {} {
   set ::clock_tree_built 1
-  read_sdc_checked $::env(SDC)
+  if {[info exists ::budgets_as_signoff] && $::budgets_as_signoff} {
+    record_reference_budgets
+    read_sdc_checked $::env(SDC)
+    end_budget_record
+  } else {
+    read_sdc_checked $::env(SDC)
+  }
   set_propagated_clock [all_clocks]
+}
+
+# Port budgets as sign-off reads them
+# A budget with a reference pin counts from one register's clock arrival,
+# early E and late L. On an output the router takes E for setup and L for
+# hold, and credits the clock pessimism C that the launching register
+# shares with the reference; sign-off takes L for setup, E for hold and
+# credits nothing. Each required time is then off by L - E - C, so a level
+# that sets budgets_as_signoff has -max lowered and -min raised by that
+# much, from the router's own arrivals at the slow corner for setup and at
+# the fast corner for hold. C differs between launching registers and lies
+# between 0 and L - E, so a port moves by the least of slack + L - E - C
+# over its paths less its worst slack, and only paths within L - E of the
+# worst need a look. The SDC picks its register on a tree without
+# parasitics; inputs and outputs both move to the register that
+# at_mean_arrival picks after each parasitics update, as sign-off picks it
+# on its own extraction.
+proc record_reference_budgets {} {
+  set ::reference_budgets {}
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::recorded_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      if {"-reference_pin" in $args} {
+        lappend ::reference_budgets [list COMMAND $args]
+      }
+      uplevel 1 [list ::recorded_COMMAND {*}$args]
+    }]
+  }
+}
+
+proc end_budget_record {} {
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command {}
+    rename ::recorded_$command ::$command
+  }
+}
+
+# {early late} of a clock's rising edge at a register pin at one corner
+proc clock_pin_arrival {clock pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at [get_full_name $pin] at $corner"
+  }
+  return [list $early $late]
+}
+
+proc budget_gain {port kind corner spread} {
+  set paths [find_timing_paths -path_delay $kind -corner $corner -to $port \
+    -group_path_count 10000 -endpoint_path_count 10000]
+  if {[llength $paths] == 0} {
+    return 0.0
+  }
+  set worst [get_property [lindex $paths 0] slack]
+  set best  Inf
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack >= $best} {
+      break
+    }
+    set best [expr {min($best, $slack + $spread - abs([sta::time_sta_ui [$path crpr]]))}]
+  }
+  return [expr {max(0.0, min($spread, $best - $worst))}]
+}
+
+# Called after each parasitics update of a stage behind the tree
+proc restate_reference_budgets {} {
+  if {![info exists ::reference_budgets]} {
+    return
+  }
+  set references {}
+  set outputs {}
+  foreach entry $::reference_budgets {
+    lassign $entry command options
+    set clock [lindex $options [expr {[lsearch $options -clock] + 1}]]
+    if {![dict exists $references $clock]} {
+      dict set references $clock [lindex [at_mean_arrival $clock] 3]
+    }
+    set at [expr {[lsearch $options -reference_pin] + 1}]
+    set options [lreplace $options $at $at [dict get $references $clock]]
+    $command {*}$options
+    if {$command eq "set_output_delay"} {
+      lappend outputs $options
+    }
+  }
+
+  set changes {}
+  set gains {max {} min {}}
+  foreach options $outputs {
+    set clock [lindex $options [expr {[lsearch $options -clock] + 1}]]
+    set pin   [dict get $references $clock]
+    set value [lindex $options end-1]
+    set base  [lsearch -all -inline -not -regexp [lrange $options 0 end-2] {^-(max|min)$}]
+    if {"-max" in $options} {
+      set kinds max
+    } elseif {"-min" in $options} {
+      set kinds min
+    } else {
+      set kinds {max min}
+    }
+    foreach kind $kinds {
+      set corner [expr {$kind eq "max" ? "slow" : "fast"}]
+      lassign [clock_pin_arrival $clock $pin $corner] early late
+      foreach port [lindex $options end] {
+        set gain [budget_gain $port $kind $corner [expr {$late - $early}]]
+        dict lappend gains $kind $gain
+        lappend changes [list {*}$base -$kind [expr {$kind eq "max" ? $value - $gain : $value + $gain}] $port]
+      }
+    }
+  }
+  foreach change $changes {
+    set_output_delay {*}$change
+  }
+
+  set ranges {}
+  foreach kind {max min} {
+    set values [dict get $gains $kind]
+    if {[llength $values] == 0} {
+      set values 0
+    }
+    lappend ranges [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+  }
+  puts [format "budgets: %s, %d outputs lighter by %.1f to %.1f ps for setup and %.1f to %.1f ps for hold" \
+    [join [lmap {clock pin} $references {format "%s from %s" $clock [get_full_name $pin]}] ", "] \
+    [llength [dict get $gains max]] {*}$ranges]
 }
 
 # Timing, limits and cell mix of a stage at each loaded corner
