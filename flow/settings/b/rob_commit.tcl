@@ -2,6 +2,12 @@
 # rob_commit.tcl: revision B settings of the commit partition
 # ============================================================================
 
+# Port budgets behind the tree
+# The router read the head-row and read-row outputs about 25 ps below
+# sign-off (record 09). The stages behind the tree restate the budgets as
+# sign-off reads them.
+set budgets_as_signoff  1
+
 # Half-drive cells
 # Revision B's synthesis builds the word parity trees and the slot selects
 # from these xp5 cells, which the platform bars to ease routing. Repair
