@@ -18,19 +18,19 @@ fumarole_rob,wire_length_um,277465
 fumarole_rob-b,bench_cycles,8349
 fumarole_rob-b,bench_retire_latency_cycles,5
 fumarole_rob-b,bench_retire_per_kcycle,8000
-fumarole_rob-b,cell_area_um2,1673.96
+fumarole_rob-b,cell_area_um2,1673.19
 fumarole_rob-b,core_area_um2,44699.5
 fumarole_rob-b,die_area_um2,45331.8
 fumarole_rob-b,excepted_endpoints,8
 fumarole_rob-b,exceptions,6
-fumarole_rob-b,hold_slack_ns,0.014947
+fumarole_rob-b,hold_slack_ns,0.00439
 fumarole_rob-b,max_delays_ns,0.5
 fumarole_rob-b,period_ns,1.111
-fumarole_rob-b,power_mw,95.4634
-fumarole_rob-b,setup_slack_ns,0.046122
+fumarole_rob-b,power_mw,93.4282
+fumarole_rob-b,setup_slack_ns,0.077457
 fumarole_rob-b,synth_cells,4692
 fumarole_rob-b,timed_endpoints,9444
-fumarole_rob-b,wire_length_um,283425
+fumarole_rob-b,wire_length_um,282781
 rob_bank,bench_cycles,8345
 rob_bank,bench_retire_latency_cycles,4
 rob_bank,bench_retire_per_kcycle,8000
@@ -49,18 +49,18 @@ rob_bank,wire_length_um,158446
 rob_bank-b,bench_cycles,8349
 rob_bank-b,bench_retire_latency_cycles,5
 rob_bank-b,bench_retire_per_kcycle,8000
-rob_bank-b,cell_area_um2,2652.47
+rob_bank-b,cell_area_um2,2422.64
 rob_bank-b,core_area_um2,4589.1
 rob_bank-b,die_area_um2,4784.93
 rob_bank-b,excepted_endpoints,0
 rob_bank-b,exceptions,4
-rob_bank-b,hold_slack_ns,0.010298
+rob_bank-b,hold_slack_ns,0.010091
 rob_bank-b,period_ns,1.111
-rob_bank-b,power_mw,20.0883
-rob_bank-b,setup_slack_ns,0.016487
-rob_bank-b,synth_cells,17173
+rob_bank-b,power_mw,19.678
+rob_bank-b,setup_slack_ns,0.023403
+rob_bank-b,synth_cells,20013
 rob_bank-b,timed_endpoints,6036
-rob_bank-b,wire_length_um,173455
+rob_bank-b,wire_length_um,165496
 rob_commit,bench_cycles,8345
 rob_commit,bench_retire_latency_cycles,4
 rob_commit,bench_retire_per_kcycle,8000
@@ -79,15 +79,15 @@ rob_commit,wire_length_um,97249.7
 rob_commit-b,bench_cycles,8349
 rob_commit-b,bench_retire_latency_cycles,5
 rob_commit-b,bench_retire_per_kcycle,8000
-rob_commit-b,cell_area_um2,1840.51
+rob_commit-b,cell_area_um2,1697.18
 rob_commit-b,core_area_um2,2785.73
 rob_commit-b,die_area_um2,2942.92
 rob_commit-b,excepted_endpoints,0
 rob_commit-b,exceptions,4
-rob_commit-b,hold_slack_ns,0.005324
+rob_commit-b,hold_slack_ns,0.005296
 rob_commit-b,period_ns,1.111
-rob_commit-b,power_mw,5.93305
-rob_commit-b,setup_slack_ns,0.002137
-rob_commit-b,synth_cells,10310
+rob_commit-b,power_mw,5.48092
+rob_commit-b,setup_slack_ns,0.015915
+rob_commit-b,synth_cells,11399
 rob_commit-b,timed_endpoints,8112
-rob_commit-b,wire_length_um,95398.6
+rob_commit-b,wire_length_um,94666.8
