@@ -93,3 +93,11 @@ proc place_level_fences {} {
 # about 13 ps better than sign-off does, so the aim is 30 ps.
 set eco_setup_aim          30
 set eco_unbuffer_hold_aim  25
+
+# Port budgets behind the tree
+# With the planned tree, sign-off read the dispatch inputs' hold at FF
+# 11 ps below the flow (+4.4 ps on disp_payload[19] against +15.4 ps), and
+# flat timing 1.2 ps short at SS, since the flow kept the reference
+# register that it picked before parasitics. The stages behind the tree
+# restate the budgets as sign-off reads them, as in the partitions.
+set budgets_as_signoff  1
