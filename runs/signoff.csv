@@ -18,19 +18,19 @@ fumarole_rob,wire_length_um,277465
 fumarole_rob-b,bench_cycles,8349
 fumarole_rob-b,bench_retire_latency_cycles,5
 fumarole_rob-b,bench_retire_per_kcycle,8000
-fumarole_rob-b,cell_area_um2,1673.19
+fumarole_rob-b,cell_area_um2,1732.21
 fumarole_rob-b,core_area_um2,44699.5
 fumarole_rob-b,die_area_um2,45331.8
 fumarole_rob-b,excepted_endpoints,8
 fumarole_rob-b,exceptions,6
-fumarole_rob-b,hold_slack_ns,0.00439
+fumarole_rob-b,hold_slack_ns,0.009296
 fumarole_rob-b,max_delays_ns,0.5
 fumarole_rob-b,period_ns,1.111
-fumarole_rob-b,power_mw,93.4282
-fumarole_rob-b,setup_slack_ns,0.077457
+fumarole_rob-b,power_mw,93.5615
+fumarole_rob-b,setup_slack_ns,0.069797
 fumarole_rob-b,synth_cells,4692
 fumarole_rob-b,timed_endpoints,9444
-fumarole_rob-b,wire_length_um,282781
+fumarole_rob-b,wire_length_um,283637
 rob_bank,bench_cycles,8345
 rob_bank,bench_retire_latency_cycles,4
 rob_bank,bench_retire_per_kcycle,8000
