@@ -265,6 +265,8 @@ COMMITTED := $(COMMIT_VIEWS)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef \
 
 handoff-commit: $(COMMITTED)
 
-$(COMMIT_VIEWS)/%: $(HANDOFF_DIR)/%
+# The top's timing views come from a rule without a recipe, whose new date
+# make does not see, so each copy follows content
+$(COMMIT_VIEWS)/%: $(HANDOFF_DIR)/% FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@cmp -s $< $@ || { cp $< $@; echo "copied $< to $@"; }
