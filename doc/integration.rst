@@ -21,9 +21,10 @@ it, as numbered in the run records in ``runs/``. Revision A is signed off:
 it passed sign-off at all three levels in run 10, in run 11, a rebuild from
 a clean checkout, and in run 13 with the locked outlines, and its own checks
 pass. Revision B (section 12) passes the sign-off command at all three
-levels with its frozen item (run 20), but is not signed off, because its
-own floorplan check fails at both partitions (61.0% and 58.5% utilization
-at the floorplan, against about 55% and 52%).
+levels with its frozen item, and every own check, on the layouts of run
+30. It is not yet signed off, since no ``make signoff`` from a clean
+checkout has been run on those layouts; release 1.0's revision B (run 20)
+failed its floorplan check at both partitions.
 
 2 Hand-off views
 ================
@@ -391,16 +392,16 @@ chosen on the flow's extraction, and sign-off extracts again, so a
 ``head_row`` slack of ``rob_commit`` reads about 3 ps apart between the
 two. The parasitics files hold one extraction for all corners (section 3).
 
-Revision B gives SIGNOFF PASS at every level, under the release bars too
-(runs 20 and 21), and is not signed off while its floorplan check fails. Its top meets timing only since its core reset
-synchronizer is fenced beside ``rst_n``; with that placement its clock tree
-came out one level shallower than in run 17, which missed setup and
-recovery (``runs/10_revision_b.rst``). A new placement of revision B's top
-should be checked for the tree's depth. Revision B's partitions are fuller
-than planned (61.0% and 58.5% at the floorplan against about 55% and 52%),
-although they route without violations. At release the upset runs do not
-count, and four word parity mutants of ``rob_commit`` survive its own bench
-(26 of 30 caught, against the bar of 85%).
+Revision B gives SIGNOFF PASS at every level in run 30, and its own checks
+pass. Its top's clock tree is planned, with its root at the clk pin, and
+the tree stage stops when the tree grows past 8 levels or 375 ps of mean
+arrival at SS. Its partitions are built with half-drive logic cells to meet
+their utilization targets (56.3% and 53.2%), so the block has 34.1% more
+cells than revision A. Hold at the top's dispatch inputs is the least
+margin of revision B: +9.3 ps at FF at the top and +3.2 ps in flat timing.
+Under the release bars of run 21, on run 20's layouts, the upset runs did
+not count, and four word parity mutants of ``rob_commit`` survived its own
+bench (26 of 30 caught, against the bar of 85%).
 
 12 Revision B
 =============
@@ -430,16 +431,16 @@ MC_* registers, 0x020 to 0x02C  read 0                      first machine check,
 retire latency                  4 cycles                    5 cycles, from the spare stage
 scan flops, bank, commit,       1,164, 1,337, 922, 72       1,292, 1,729, 1,016, 72
 top clk, top aclk
-longest chain                   291                         346 (run 20)
-utilization, bank and commit    51.2%, 49.5% (run 13)       61.0%, 58.5% at the floorplan (run 20)
-setup slack at SS, worst level  +14.5 ps (run 13)           +2.1 ps, ``rob_commit`` (run 20)
-hold slack at FF, worst level   +3.7 ps (run 13)            +5.3 ps, ``rob_commit`` (run 20)
-flat timing, setup at SS and    +17.1 ps, +4.0 ps (run 13)  +20.9 ps, +5.5 ps (run 20)
+longest chain                   291                         346 (run 30)
+utilization, bank and commit    51.2%, 49.5% (run 13)       56.3%, 53.2% at the floorplan (run 30)
+setup slack at SS, worst level  +14.5 ps (run 13)           +15.9 ps, ``rob_commit`` (run 30)
+hold slack at FF, worst level   +3.7 ps (run 13)            +5.3 ps, ``rob_commit`` (run 30)
+flat timing, setup at SS and    +17.1 ps, +4.0 ps (run 13)  +44.8 ps, +3.2 ps (run 30)
 hold at FF
 VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       1.69%, 0.44% (run 20)
-power at TT                     92.6 mW (run 13)            95.5 mW (run 20)
-sign-off                        PASS, all levels (run 13)   PASS, all levels (run 20), and under the
-                                                            release bars (run 21)
+power at TT                     92.6 mW (run 13)            93.6 mW (run 30)
+sign-off                        PASS, all levels (run 13)   PASS, all levels (run 30); release bars
+                                                            not run on run 30's layouts
 ==============================  ==========================  ==========================================
 
 The execution cluster must not use causes 6'h30 to 6'h3F in either

@@ -668,22 +668,34 @@ interface's bound on late writebacks.
 ----------------------
 
 The outlines below are proposed for freeze with the pins of revision A.
-Each partition's core is the area of its rows. Revision B adds, in each bank
-partition, one status parity flop a entry with its generator and checker
-(about 1.6 um2 an entry, 205 um2 a partition), and in ``rob_commit`` the
-word parity check of eight 64-bit words and the cut of a group (about
-100 um2). The utilizations of revision B below are estimates from those
-areas. Synthesis of revision B's bank partition at commit 84e7aae measured
-2,652 um2 against revision A's 2,230 um2, so the status parity takes
-422 um2 a partition. Synthesis without the ninth bit puts about 200 um2 of
-it in the twelve-port writeback select, which the estimate did not count.
-The floorplan utilization of that build is 60.6%.
+Each partition's core is the area of its rows. Revision B was estimated to
+add, in each bank partition, one status parity flop an entry with its
+generator and checker (about 1.6 um2 an entry, 205 um2 a partition), and in
+``rob_commit`` the word parity check of eight 64-bit words and the cut of a
+group (about 100 um2). The table below gives those estimates with the
+areas measured on revision B's netlists (run 24, record 11).
+
+=================================  =============  =============
+Revision B's addition              Estimate       Measured
+=================================  =============  =============
+status parity, a bank partition    205 um2        432 um2
+word parity check and group cut    100 um2        91 um2
+spare stage (section 11.3)         --             142 um2
+=================================  =============  =============
+
+The estimate of the status parity left out the ninth bit of the
+twelve-port writeback select, 147 um2 a partition, and the synthesis
+script barred the half-drive XOR cells (0.131 um2 against 0.160 um2 for the
+smallest allowed). The spare stage was adopted after the estimate. Revision B's partitions are
+therefore synthesized with the half-drive logic cells (run 27), which
+brings them within the targets. The table below gives the outlines with
+revision A's utilization at freeze and revision B's as built in run 30.
 
 ==============  ===================  ===================  =========  =========
-Level           Die (um)             Core (um)            A          B (est.)
+Level           Die (um)             Core (um)            A          B
 ==============  ===================  ===================  =========  =========
-``rob_bank``    105.432 x 45.384     104.274 x 44.010     51%        55%
-``rob_commit``  28.968 x 101.592     27.810 x 100.170     49%        53%
+``rob_bank``    105.432 x 45.384     104.274 x 44.010     51%        56.3%
+``rob_commit``  28.968 x 101.592     27.810 x 100.170     49%        53.2%
 top             301.104 x 150.552    299.916 x 149.040    --         --
 ==============  ===================  ===================  =========  =========
 

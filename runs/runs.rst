@@ -367,6 +367,36 @@ router's violation count; a dash marks a stage the run did not reach.
      - 0
      - 0
      - 23,757
+   * - 30 (B)
+     - 920bbc5
+     - rob_bank
+     - sign-off
+     - +23.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 2,891
+   * - 30 (B)
+     - 920bbc5
+     - rob_commit
+     - sign-off
+     - +15.9
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,697
+   * - 30 (B)
+     - 920bbc5
+     - fumarole_rob
+     - sign-off
+     - +69.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 23,815
 
 Synthesis slack is the synthesis tool's own timing with ideal clocks. Area
 at the top includes the partitions as blocks. Run 2's flat row times the
@@ -384,3 +414,8 @@ revision B's rows are marked (B). Run 20's partitions are run 17's layouts.
 Run 22 is ``make signoff`` from a clean clone of commit 548dfcd; it rebuilt
 the layouts of runs 13 and 20 with the same DEF checksums, so it has no
 rows of its own.
+
+Run 25 is ``make signoff`` from a clean clone of release 1.0; it rebuilt
+the layouts of runs 13 and 20 with the same DEF checksums, so it has no
+rows of its own. Runs 26 to 29 are attempts on single levels of revision B
+(record 13), and run 30 builds them together.
