@@ -392,16 +392,17 @@ chosen on the flow's extraction, and sign-off extracts again, so a
 ``head_row`` slack of ``rob_commit`` reads about 3 ps apart between the
 two. The parasitics files hold one extraction for all corners (section 3).
 
-Revision B gives SIGNOFF PASS at every level in run 30, and its own checks
-pass. Its top's clock tree is planned, with its root at the clk pin, and
+Revision B gives SIGNOFF PASS at every level in runs 30 and 32 and under
+the release bars in run 33, and its own checks pass. Its top's clock tree is planned, with its root at the clk pin, and
 the tree stage stops when the tree grows past 8 levels or 375 ps of mean
 arrival at SS. Its partitions are built with half-drive logic cells to meet
 their utilization targets (56.3% and 53.2%), so the block has 34.1% more
 cells than revision A. Hold at the top's dispatch inputs is the least
 margin of revision B: +9.3 ps at FF at the top and +3.2 ps in flat timing.
-Under the release bars of run 21, on run 20's layouts, the upset runs did
-not count, and four word parity mutants of ``rob_commit`` survived its own
-bench (26 of 30 caught, against the bar of 85%).
+Under the release bars of run 33 the upset runs do not count, and four
+mutants of ``rob_commit``'s word parity check and machine-check walk
+survive its own bench (26 of 30 caught, against the bar of 85%), and three
+at the top (27 of 30).
 
 12 Revision B
 =============
@@ -437,10 +438,11 @@ setup slack at SS, worst level  +14.5 ps (run 13)           +15.9 ps, ``rob_comm
 hold slack at FF, worst level   +3.7 ps (run 13)            +5.3 ps, ``rob_commit`` (run 30)
 flat timing, setup at SS and    +17.1 ps, +4.0 ps (run 13)  +44.8 ps, +3.2 ps (run 30)
 hold at FF
-VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       1.69%, 0.44% (run 20)
+VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       1.66%, 0.44% (run 32)
 power at TT                     92.6 mW (run 13)            93.6 mW (run 30)
-sign-off                        PASS, all levels (run 13)   PASS, all levels (run 30); release bars
-                                                            not run on run 30's layouts
+sign-off                        PASS, all levels (runs 13   PASS, all levels (runs 30 and 32); release
+                                and 32); release bars       bars passed at every level (run 33)
+                                passed (runs 14 and 33)
 ==============================  ==========================  ==========================================
 
 The execution cluster must not use causes 6'h30 to 6'h3F in either

@@ -162,8 +162,10 @@ output at +17.6 ps, a register's clock to output and port buffer against
 the pin's 100 ps. The bank's later repair fell to revision A's level, and
 its detailed routing starts at the common 20 ps gate (+7.4 ps at global
 route), so its 40 ps gate is gone. Hold repair added 146 buffers behind the
-bank's inputs, whose cause was not traced, so the bank's cell area fell by
-3 um2 only. As an area attempt it failed; as the fix of ``rob_commit``'s
+bank's inputs, so the bank's cell area fell by 3 um2 only. Run 31 (record
+14) traced that count: run 20 was built by an older flow, and with one flow
+and one placement the setting alone moves the count by about 150 either
+way, through hold repair's choice of cells. As an area attempt it failed; as the fix of ``rob_commit``'s
 margin it holds.
 
 Before this fix, a hold repair that keeps the setup aim and a setup repair

@@ -419,3 +419,10 @@ Run 25 is ``make signoff`` from a clean clone of release 1.0; it rebuilt
 the layouts of runs 13 and 20 with the same DEF checksums, so it has no
 rows of its own. Runs 26 to 29 are attempts on single levels of revision B
 (record 13), and run 30 builds them together.
+
+Run 31 traces revision B's bank hold buffers on scratch layouts that no
+sign-off run judged in full, so it has no rows (record 14). Run 32 is
+``make signoff`` from a clean clone of release 1.1 (commit f813712), and
+run 33 is ``signoff run --release`` on every level of run 32's build; both
+judged the layouts of runs 13 and 30, rebuilt with the same DEF checksums,
+so they have no rows of their own.

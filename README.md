@@ -11,91 +11,110 @@ control and fault capture.
 
 ![Routed top level of revision A: bank partitions (blue) around the commit column, SRAMs (dark), top-level cells (orange), top-level wiring and the process-monitor keep-out (hatched)](runs/fumarole_rob_route.png)
 
-**Release 1.0 (commit 35e6f37): revision A is signed off. Revision B passes
-the sign-off command at every level with its frozen item, but is not signed
-off**,
-because its own floorplan check fails at both partitions: `rob_bank` is at
-61.0% utilization at the floorplan and `rob_commit` at 58.5%, against about
-55% and 52% (`signoff/pending`). Revision A's RTL was frozen at commit
-bfe066c. Revision B, the machine check of specification section 11, is
-built from revision A's checkout by the patches in `eco/revb`, inside
-revision A's outlines, pins and partition places (`runs/10_revision_b.rst`).
+**Release 1.1 (commit f813712): revisions A and B are signed off.** Every
+level of both revisions gives SIGNOFF PASS, with the lock item passed and,
+in revision B, the frozen item passed, and every own check of both
+revisions passes. Revision A's RTL was frozen at commit bfe066c. Revision
+B, the machine check of specification section 11, is built from revision
+A's checkout by the patches in `eco/revb`, inside revision A's outlines,
+pins and partition places (`runs/10_revision_b.rst`).
 
-- Revision A gave SIGNOFF PASS at every level with the locked outlines
-  (run 13) and under the release bars (run 14), and every own check passed
-  (`runs/09_freeze_handoff.rst`).
-- Revision B gave SIGNOFF PASS at every level, with the frozen item passed
-  (run 20, commit 548dfcd), and under the release bars (run 21). Its top
-  closed once the core reset synchronizer was fenced beside `rst_n`; that
-  placement also gave the top a clock tree one level shallower than run 17,
-  which had missed setup by 21.7 ps and recovery by 11.6 ps.
-- Revision B's own checks pass but for the floorplan check of both
-  partitions. The block has 19.0% more cells than revision A, against about
-  8%. Where that area went is measured by function in run 24
-  (`runs/11_revision_b_area.rst`).
+- `make signoff` from a clean clone of commit f813712, with the lock beside
+  it and an empty HOME (run 32, `runs/14_release_1_1.rst`), rebuilt both
+  revisions with the DEF checksums of runs 13 and 30, gave SIGNOFF PASS at
+  all six levels and passed every own check: 48 steps passed and none
+  failed, in 125 minutes.
+- `signoff run --release` on all six levels of that build (run 33):
+  SIGNOFF PASS at every level, with nothing open. Under those bars the
+  extra benches with upsets do not count: `rob_commit`'s own bench catches
+  26 of 30 mutants (bar 85%) and the top's 27 of 30 in revision B.
 - Revision B's abstracts and pin orders equal revision A's at every level.
-- `make signoff` from a clean clone of commit 35e6f37 with the lock beside
-  it (run 25, `runs/12_release_1_0.rst`) gave SIGNOFF PASS at all six
-  levels with the lock item passed, and every own check passed but
-  revision B's two floorplan checks (46 passed, 2 failed). It was started
-  on commit 578d7e4, stopped after 25 minutes by a fault of the driver
-  script, and run again on 35e6f37 in the same build folder, whose layouts
-  and views it reused (123 minutes, 148 in all).
-- `make signoff` from a clean clone of commit 1a8dedc (run 23) took 98
-  minutes alone on its machine and ended on revision B's floorplan check,
-  and run 22, from commit 548dfcd, 134 minutes on a machine shared with
-  other sign-off runs.
+- The block has 34.1% more placed cells than revision A, against about 8%
+  (requirements, section 4): missed, see below.
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates.
 
-**Since release 1.0** (runs 24 to 30, `runs/11_revision_b_area.rst` and
-`runs/13_revision_b_attempts.rst`), revision B's partitions meet their
-utilization targets and every own check of revision B passes. Release 1.1
-is not yet made: `make signoff` from a clean checkout and the release bars
-have not been run on these layouts, so revision B is not signed off.
+### Since release 1.0
 
-- Revision B's partitions synthesize with the half-drive logic cells, which
-  the synthesis script had barred: 56.3% and 53.2% at the floorplan, from
-  61.0% and 58.5%. The block has 34.1% more placed cells than revision A.
-- The flow reads port budgets that count from a reference register as
-  sign-off does in every level of revision B, which took `rob_commit`'s
-  worst end from +2.1 to +15.9 ps.
-- The top's clock tree has its root at the clk pin and a trunk of one cell,
-  and the tree stage stops when the tree exceeds 8 levels, 375 ps of mean
-  arrival or 15 ps of spread.
-- Each entry's status check and writeback share one carried parity
-  (specification section 11.2), reviewed as findings R17 to R20.
-- Revision B's three levels gave SIGNOFF PASS in run 30 at commit 920bbc5;
-  revision A's layouts rebuild with the same checksums.
+Release 1.0 (commit 35e6f37, run 25, `runs/12_release_1_0.rst`) signed
+off revision A only: revision B's floorplan check failed at both
+partitions (61.0% and 58.5% at the floorplan). Release 1.1 changes revision
+B alone; revision A's netlists, DEFs, GDS and views rebuild unchanged
+(`runs/11_revision_b_area.rst`, `runs/13_revision_b_attempts.rst`,
+`runs/14_release_1_1.rst`).
+
+- **Area.** Revision B's area was measured by function (run 24). Three
+  attempts followed: a shared carried parity in each entry (run 26, 20.6
+  um2 saved, specification section 11.2, reviewed as findings R17 to R20),
+  half-drive logic cells in revision B's partitions (run 27: 56.3% and
+  53.2% at the floorplan, within the targets of about 55% and 52%), and the
+  flow's reading of port budgets (run 28, no area gained).
+- **Port budgets.** The flow reads budgets that count from a reference
+  register as sign-off does at every level of revision B, which took
+  `rob_commit`'s worst end from +2.1 to +15.9 ps and removed the bank's
+  40 ps route gate.
+- **The top's clock tree.** Its root is at the clk pin with a trunk of one
+  cell, and the tree stage stops when the tree exceeds 8 levels, 375 ps of
+  mean arrival or 15 ps of spread at SS (run 29). The top's own clk skew at
+  SS went from 40.3 to 21.3 ps.
+- **Bank hold buffers.** Run 31 traced the bank's hold-buffer count: it
+  follows hold repair's choice of cells, not the budget setting. A trial
+  outside the project removed about 130 buffers on the SRAM's write data,
+  and sign-off's slack and electrical checks still passed.
+
+### Open in release 1.1
+
+- **Block cell count.** 125,333 placed cells, 34.1% over revision A,
+  against about 8%: the half-drive gates build the same logic from more,
+  smaller cells. No attempt at the count alone was made.
+- **Hold margins.** Flat timing across the hierarchy gives +3.2 ps of hold
+  at FF at the top's dispatch inputs, the least margin of revision B. The
+  bank pads the SRAM's write data beyond the flow's aim (run 31).
+- **Mutants that survive the bench alone.** Under the release bars the
+  extra benches with upsets do not count (run 33). In revision B's
+  `rob_commit`, four of 30 survive: the machine-check condition of the
+  walk's first step, the word parity of the low half, and two terms of the
+  failing slot's bank select; one control mutant, the reset of the spare
+  stage's flush, survives too. At revision B's top three survive: bit 0 of
+  the machine check's retire count, the clock inversion at committed-map
+  row 59's clock gate (also revision A's one survivor) and
+  `g_pc[3].older[7]`. The bench was locked for release 1.1, so their
+  better tests are still to come.
+- **Estimates.** Read paths through the SRAMs rest on the memory's
+  typical-only view. The hand-off constraints pick their reference register
+  on the flow's extraction, about 3 ps from sign-off's on `rob_commit`.
 
 ## Targets and results
 
 The table below holds each target of the specification against the
 measured figure of each revision, with the run and commit that gave it
-(records in `runs/`). Timing is sign-off's, at SS, 0.63 V, 100 C and at
-FF, with 5% OCV and 33 ps (setup) and 8 ps (hold) of uncertainty.
+(records in `runs/`). Run 32 is `make signoff` of release 1.1 at commit
+f813712; it rebuilt the layouts of run 13 (revision A, commit 397e003) and
+run 30 (revision B, commit 920bbc5) with the same DEF checksums, and gave
+the same figures. Timing is sign-off's, at SS, 0.63 V, 100 C and at FF,
+with 5% OCV and 33 ps (setup) and 8 ps (hold) of uncertainty.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Core clock, setup at SS | 1,111 ps | +61.5 bank, +14.5 commit, +56.0 top (run 13, 397e003) | +23.4 bank, +15.9 commit, +69.8 top (run 30, 920bbc5) |
-| Hold at FF | met | +9.7, +3.7, +14.0 ps (run 13) | +10.1, +5.3, +9.3 ps (run 30) |
-| Recovery at SS | met | met (run 13) | met (run 30) |
-| Flat timing across the hierarchy | met | setup +17.1, hold +4.0 ps (run 13) | setup +44.8 ps at SS, hold +3.2 ps at FF (run 30) |
-| Retire throughput | >= 7,900 per 1,000 cycles | 8,000 (run 13) | 8,000 (run 30) |
-| Retire latency | <= 5 cycles | 4 (run 13) | 5 (run 30) |
-| Outline | frozen | 105.432 x 45.384, 28.968 x 101.592, 301.104 x 150.552 um | same, frozen item passed (run 30) |
-| Pins and pin order | frozen | `views/` | equal to revision A at every level (run 30) |
-| Utilization at floorplan | A 51%, 49%; B about 55%, 52% | 51.2%, 49.5% (run 13) | 56.3%, 53.2% (run 30), within 2 points |
-| Placed cells, block | about 8% over A in B | 93,434 (run 13) | 125,333, +34.1% (run 30), missed |
-| SLVT share | <= 35% of cells | 17.8% (run 13) | 15.3% (run 30) |
-| Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 13) | 29 chains, longest 346 (run 30) |
-| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% (run 13) | 0.44%, 0.21%, 1.66% (run 30) |
-| Power at TT | -- | 19.6, 5.0, 92.6 mW (run 13) | 19.7, 5.5, 93.6 mW (run 30) |
-| Coverage | 90% lines and branches | 100% and 100% (run 13) | bank and commit 100% and 100%, top 99.6% and 99.4% (run 30) |
-| Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top (run 13) | 30/30 bank, 30/30 commit, 28/30 top (run 30) |
-| Release bars | nothing open | PASS at every level (run 14) | not run on run 30's layouts; run 21 on run 20's: PASS at every level |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (runs 13 and 25) | PASS, PASS, PASS (run 30) |
+| Core clock, setup at SS | 1,111 ps | +61.5 bank, +14.5 commit, +56.0 top (run 32, f813712) | +23.4 bank, +15.9 commit, +69.8 top (run 32, f813712) |
+| Hold at FF | met | +9.7, +3.7, +14.0 ps (run 32, f813712) | +10.1, +5.3, +9.3 ps (run 32, f813712) |
+| Recovery at SS | met | met (run 32, f813712) | met (run 32, f813712) |
+| Flat timing across the hierarchy | met | setup +17.1 ps at SS, hold +4.0 ps at FF (run 32, f813712) | setup +44.8 ps at SS, hold +3.2 ps at FF (run 32, f813712) |
+| Retire throughput | >= 7,900 per 1,000 cycles | 8,000 (run 32, f813712) | 8,000 (run 32, f813712) |
+| Retire latency | <= 5 cycles | 4 (run 32, f813712) | 5 (run 32, f813712) |
+| Outline | frozen | 105.432 x 45.384, 28.968 x 101.592, 301.104 x 150.552 um (run 32, f813712) | same, frozen item passed (run 32, f813712) |
+| Pins and pin order | frozen | `views/` (run 32, f813712) | equal to revision A at every level (run 32, f813712) |
+| Utilization at floorplan | A 51%, 49%; B about 55%, 52% | 51.2%, 49.5% (run 32, f813712) | 56.3%, 53.2%, within 2 points (run 32, f813712) |
+| Placed cells, block | about 8% over A in B | 93,434 (run 32, f813712) | 125,333, +34.1%, missed (run 32, f813712) |
+| SLVT share | <= 35% of cells | 17.8% (run 32, f813712) | 15.3% (run 32, f813712) |
+| Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 32, f813712) | 29 chains, longest 346 (run 32, f813712) |
+| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% (run 32, f813712) | 0.44%, 0.21%, 1.66% (run 32, f813712) |
+| Power at TT | -- | 19.6, 5.0, 92.6 mW (run 32, f813712) | 19.7, 5.5, 93.6 mW (run 32, f813712) |
+| Coverage | 90% lines and branches | 100% and 100% at every level (run 32, f813712) | bank and commit 100% and 100%, top 99.6% and 99.4% (run 32, f813712); own bench alone: commit 97.9% and 93.0%, top 97.4% and 95.8% (run 33, f813712) |
+| Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top (run 32, f813712) | 30/30 bank, 30/30 commit, 28/30 top (run 32, f813712); own bench alone: 30/30 bank, 26/30 commit, 27/30 top (run 33, f813712) |
+| Release bars | nothing open | PASS at every level (run 33, f813712) | PASS at every level (run 33, f813712) |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 32, f813712) | PASS, PASS, PASS (run 32, f813712) |
 
 ## Use
 
