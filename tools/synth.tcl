@@ -81,6 +81,12 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# Tie cells of a metal-programmable field stay as instantiated, one a bit
+set ties [get_cells -quiet *u_revision_tie]
+if {[llength $ties] > 0} {
+  set_dont_touch $ties
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
