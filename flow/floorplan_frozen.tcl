@@ -143,3 +143,10 @@ if {[llength [info procs place_level_fences]] > 0} {
   place_level_fences
   save_stage 1_floorplan
 }
+
+# Spare cells of the later revision, placed by plan ahead of the logic
+if {[info exists ::spare_groups]} {
+  source [file join $flow_dir spares.tcl]
+  place_spares
+  save_stage 1_floorplan
+}

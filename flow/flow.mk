@@ -22,9 +22,9 @@ VIEWS_fumarole_rob := $(foreach part,$(PARTITIONS),$(PNR_DIR)/$(part)/$(part).le
 STEMS_fumarole_rob := $(foreach part,$(PARTITIONS),$(PNR_DIR)/$(part)/$(part))
 
 # Revision B's floorplan keeps the outline, pins and macro places of
-# revision A's final layout of the level
+# revision A's final layout of the level, and adds its spare cells
 ifeq ($(REV),b)
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan_frozen.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/spares.tcl flow/floorplan_frozen.tcl
 $(foreach level,$(LEVELS),$(eval FROZEN_INPUTS_$(level) := $(FROZEN_DIR)/$(level)/5_final.def))
 else
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl

@@ -18,19 +18,19 @@ fumarole_rob,wire_length_um,277465
 fumarole_rob-b,bench_cycles,8349
 fumarole_rob-b,bench_retire_latency_cycles,5
 fumarole_rob-b,bench_retire_per_kcycle,8000
-fumarole_rob-b,cell_area_um2,1732.21
+fumarole_rob-b,cell_area_um2,1719.77
 fumarole_rob-b,core_area_um2,44699.5
 fumarole_rob-b,die_area_um2,45331.8
 fumarole_rob-b,excepted_endpoints,8
 fumarole_rob-b,exceptions,6
-fumarole_rob-b,hold_slack_ns,0.009296
+fumarole_rob-b,hold_slack_ns,0.011212
 fumarole_rob-b,max_delays_ns,0.5
 fumarole_rob-b,period_ns,1.111
-fumarole_rob-b,power_mw,93.5615
-fumarole_rob-b,setup_slack_ns,0.069797
-fumarole_rob-b,synth_cells,4692
-fumarole_rob-b,timed_endpoints,9444
-fumarole_rob-b,wire_length_um,283637
+fumarole_rob-b,power_mw,93.8712
+fumarole_rob-b,setup_slack_ns,0.076062
+fumarole_rob-b,synth_cells,4691
+fumarole_rob-b,timed_endpoints,9476
+fumarole_rob-b,wire_length_um,285241
 rob_bank,bench_cycles,8345
 rob_bank,bench_retire_latency_cycles,4
 rob_bank,bench_retire_per_kcycle,8000
@@ -49,18 +49,18 @@ rob_bank,wire_length_um,158446
 rob_bank-b,bench_cycles,8349
 rob_bank-b,bench_retire_latency_cycles,5
 rob_bank-b,bench_retire_per_kcycle,8000
-rob_bank-b,cell_area_um2,2422.64
+rob_bank-b,cell_area_um2,2442.28
 rob_bank-b,core_area_um2,4589.1
 rob_bank-b,die_area_um2,4784.93
 rob_bank-b,excepted_endpoints,0
 rob_bank-b,exceptions,4
-rob_bank-b,hold_slack_ns,0.010091
+rob_bank-b,hold_slack_ns,0.010582
 rob_bank-b,period_ns,1.111
-rob_bank-b,power_mw,19.678
-rob_bank-b,setup_slack_ns,0.023403
+rob_bank-b,power_mw,19.7779
+rob_bank-b,setup_slack_ns,0.034747
 rob_bank-b,synth_cells,20013
-rob_bank-b,timed_endpoints,6036
-rob_bank-b,wire_length_um,165496
+rob_bank-b,timed_endpoints,6054
+rob_bank-b,wire_length_um,166013
 rob_commit,bench_cycles,8345
 rob_commit,bench_retire_latency_cycles,4
 rob_commit,bench_retire_per_kcycle,8000
@@ -79,15 +79,15 @@ rob_commit,wire_length_um,97249.7
 rob_commit-b,bench_cycles,8349
 rob_commit-b,bench_retire_latency_cycles,5
 rob_commit-b,bench_retire_per_kcycle,8000
-rob_commit-b,cell_area_um2,1697.18
+rob_commit-b,cell_area_um2,1720.38
 rob_commit-b,core_area_um2,2785.73
 rob_commit-b,die_area_um2,2942.92
 rob_commit-b,excepted_endpoints,0
 rob_commit-b,exceptions,4
-rob_commit-b,hold_slack_ns,0.005296
+rob_commit-b,hold_slack_ns,0.005139
 rob_commit-b,period_ns,1.111
-rob_commit-b,power_mw,5.48092
-rob_commit-b,setup_slack_ns,0.015915
+rob_commit-b,power_mw,5.59177
+rob_commit-b,setup_slack_ns,0.017485
 rob_commit-b,synth_cells,11399
-rob_commit-b,timed_endpoints,8112
-rob_commit-b,wire_length_um,94666.8
+rob_commit-b,timed_endpoints,8140
+rob_commit-b,wire_length_um,95268.9

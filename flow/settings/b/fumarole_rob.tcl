@@ -101,3 +101,26 @@ set eco_unbuffer_hold_aim  25
 # register that it picked before parasitics. The stages behind the tree
 # restate the budgets as sign-off reads them, as in the partitions.
 set budgets_as_signoff  1
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Group names and places in um, in the strips and channels around the
+# partitions: five along the AXI slave's read path, four beside the
+# machine-check registers and the rest among the registers of the north
+# and west strips, so that no spare flop draws a branch of the tree far
+# from the others
+set spare_groups {
+  t1  70.0   8.0    t2  95.0   8.0    t3 120.0   8.0    t4 140.0  16.0
+  t5  82.0  18.0    t6 156.0  20.0    t7 166.0  26.0    t8 176.0  76.0
+  t9 176.0 126.0    t10 18.0  24.0    t11 18.0  70.0    t12 30.0 136.0
+  t13 84.0 142.0    t14 130.0 142.0   t15 270.0 140.0   t16 190.0 142.0
+}
+
+# Groups along the AXI slave take its clock
+set spare_clocks {t1 aclk t2 aclk t3 aclk t4 aclk t5 aclk}
+
+# Revision field ties, beside the AXI slave's read select
+set revision_tie_count 8
+set revision_tie_place {78.0 5.0}

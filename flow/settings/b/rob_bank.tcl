@@ -21,3 +21,16 @@ set repair_free_cells {
   OAI211xp5_ASAP7_75t_*  OAI22xp5_ASAP7_75t_*   OAI221xp5_ASAP7_75t_*
   O2A1O1Ixp5_ASAP7_75t_* MAJIxp5_ASAP7_75t_*    HAxp5_ASAP7_75t_*
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Group names and places in um, the status parity's columns between x = 20
+# and 60 taking four of the nine
+set spare_groups {
+  b1  8.0  6.0    b2  8.0 38.0    b3 22.0 22.0
+  b4 34.0 10.0    b5 42.0 34.0    b6 52.0 18.0
+  b7 60.0  6.0    b8 68.0 38.0    b9 74.0 22.0
+}
+set spare_clocks {}

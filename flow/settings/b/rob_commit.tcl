@@ -20,3 +20,20 @@ set repair_free_cells {
   OAI211xp5_ASAP7_75t_*  OAI22xp5_ASAP7_75t_*   OAI221xp5_ASAP7_75t_*
   O2A1O1Ixp5_ASAP7_75t_* MAJIxp5_ASAP7_75t_*    HAxp5_ASAP7_75t_*
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Group names and places in um, four of the seven over the stop and spare
+# stage above y = 60
+set spare_groups {
+  c1  7.0 10.0    c2 21.0 34.0    c3  7.0 52.0
+  c4 21.0 64.0    c5  7.0 76.0    c6 21.0 88.0
+  c7 10.0 96.0
+}
+set spare_clocks {}
+
+# Two flops a group, so that a change adding a bit to each of the eight
+# slots of the spare stage finds its flops
+set spare_group_flops 2
