@@ -9,6 +9,8 @@ SHELL       := /bin/bash
 
 include tools/tools.mk
 
+comma := ,
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -20,11 +22,17 @@ PARTITIONS := rob_bank rob_commit
 # Revision A builds from the checkout into build/. Revision B builds from a
 # copy of the checkout with the patches in eco/revb applied, into build/b,
 # and takes its outlines, pins and macro places from revision A's layouts.
+# Revision B1 is revision B's sources with the patches in eco/revb1, and
+# its top is a metal-only change of revision B's routed top.
 REV ?= a
 ifeq ($(REV),b)
 SOURCE_DIR := build/b/src/
 BUILD_DIR  := build/b
 FROZEN_DIR := build/pnr
+else ifeq ($(REV),b1)
+SOURCE_DIR := build/b1/src/
+BUILD_DIR  := build/b1
+FROZEN_DIR := build/b/pnr
 else
 SOURCE_DIR :=
 BUILD_DIR  := build
@@ -176,6 +184,33 @@ $(EQ_DIR)/rob_bank.placed/pass: $(EQ_DIR)/rob_bank.placed/inputs.sha
 	@$(call equiv_run,$(@D)/proof,rob_bank,$(@D)/reference.v,$(PLACED_NETLIST),$(wildcard $(SYNTH_DIR)/rob_bank/stages),clk,scan_en: 0,scan_out)
 	@cp $< $@
 
+# Revision B1's changed top against its RTL, as make REV=b1 equiv-metal-eco
+# As for the placed bank, scan_en and scan_mode are held at 0 and scan_out
+# comes off the reference and off a copy of the netlist.
+ECO_NETLIST := build/b1/pnr/fumarole_rob/5_final.v
+
+.PHONY: equiv-metal-eco
+
+equiv-metal-eco: build/b1/eq/fumarole_rob.metal/pass
+
+build/b1/eq/fumarole_rob.metal/reference.sha: FORCE
+	test "$(REV)" = b1
+	$(call stamp,$(RTL) $(LIBS) tools/tools.mk,fumarole_rob $(PARTITIONS) scan_out)
+
+build/b1/eq/fumarole_rob.metal/reference.v: build/b1/eq/fumarole_rob.metal/reference.sha
+	@echo "equivalence reference of revision B1's top without scan_out"
+	@$(call equiv_reference,fumarole_rob,$@,$(PARTITIONS),,scan_out) > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+
+build/b1/eq/fumarole_rob.metal/inputs.sha: FORCE build/b1/eq/fumarole_rob.metal/reference.v $(ECO_NETLIST)
+	$(call stamp,$(filter-out FORCE,$^) tools/tools.mk tools/equiv_proof.sh tools/remove_output.py,metal)
+
+build/b1/eq/fumarole_rob.metal/pass: build/b1/eq/fumarole_rob.metal/inputs.sha
+	@rm -f $@
+	@echo "equivalence of revision B1's changed top"
+	@$(call equiv_run,$(@D)/proof,fumarole_rob,$(@D)/reference.v,$(ECO_NETLIST),,clk aclk,scan_en: 0$(comma) scan_mode: 0,scan_out)
+	@cp $< $@
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -196,15 +231,17 @@ ci:
 scan-shift:
 	SIM_CHECK='$(SIM_CHECK)' BUILD_DIR=$(BUILD_DIR) tclsh scripts/scan_shift.tcl $(SCAN_ARGS)
 
-# No unknown control output after reset, in the RTL and the netlist
+# No unknown control output after reset, in the RTL and the netlist;
+# RESET_ARGS=LEVEL=NETLIST names a level's netlist where it has no layout
+# stages of its own, as revision B1's changed top
 reset-check:
-	SIM_CHECK='$(SIM_CHECK)' BUILD_DIR=$(BUILD_DIR) SOURCE_DIR=$(SOURCE_DIR) tclsh scripts/reset_check.tcl
+	SIM_CHECK='$(SIM_CHECK)' BUILD_DIR=$(BUILD_DIR) SOURCE_DIR=$(SOURCE_DIR) tclsh scripts/reset_check.tcl $(RESET_ARGS)
 
 # ----------------------------------------------------------------------------
 # Revision B
 # ----------------------------------------------------------------------------
 
-.PHONY: revb-source layout-b
+.PHONY: revb-source revb1-source layout-b
 
 # The copy of the checkout with revision B's patches applied. Its design
 # files are rewritten to name the copy's sources from the checkout's root,
@@ -226,6 +263,25 @@ build/b/src/applied: build/b/src.sha
 	for patch in $(REVB_PATCHES); do patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d build/b/src < $$patch; done
 	for design in build/b/src/designs/*.json; do \
 	  sed -E 's#"(rtl|tb|models)/#"build/b/src/\1/#g' $$design > build/b/designs/$$(basename $$design); \
+	done
+	touch $@
+
+# Revision B1's sources, from revision B's
+REVB1_PATCHES := $(sort $(wildcard eco/revb1/*.patch))
+
+revb1-source: build/b1/src/applied
+
+build/b1/src.sha: FORCE build/b/src/applied
+	$(call stamp,build/b/src.sha $(REVB1_PATCHES),b1)
+
+build/b1/src/applied: build/b1/src.sha
+	rm -rf build/b1/src build/b1/designs
+	mkdir -p build/b1/src build/b1/designs
+	cp -r $(addprefix build/b/src/,$(REVB_TREE)) build/b1/src/
+	test -n "$(REVB1_PATCHES)"
+	for patch in $(REVB1_PATCHES); do patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d build/b1/src < $$patch; done
+	for design in build/b1/src/designs/*.json; do \
+	  sed -E 's#"(rtl|tb|models)/#"build/b1/src/\1/#g' $$design > build/b1/designs/$$(basename $$design); \
 	done
 	touch $@
 

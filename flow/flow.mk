@@ -5,6 +5,12 @@
 PNR_DIR      := $(BUILD_DIR)/pnr
 PYTHON       ?= python3
 
+# Revision B1 has no layout stages of its own: its top comes from revision
+# B's by the metal change below, and its partitions are revision B's, so
+# no rule of REV=b1 may write a layout
+PNR_LEVELS     := $(if $(filter b1,$(REV)),,$(LEVELS))
+PNR_PARTITIONS := $(if $(filter b1,$(REV)),,$(PARTITIONS))
+
 # The equivalence target proves the placed bank partition
 PLACED_NETLIST := $(PNR_DIR)/rob_bank/2_place.v
 
@@ -86,7 +92,7 @@ $(PNR_DIR)/$(1)/check_floorplan.pass: $(PNR_DIR)/$(1)/2_place.odb scripts/check_
 
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call pnr_level,$(level))))
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final stages of one level
@@ -159,7 +165,7 @@ gds-repeat-$(1): $(PNR_DIR)/$(1)/5_final.gds
 
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call pnr_late,$(level))))
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_late,$(level))))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -187,7 +193,7 @@ $(PNR_DIR)/$(1)/$(1).lef: $(PNR_DIR)/$(1)/$(1)_slow.lib
 
 endef
 
-$(foreach part,$(PARTITIONS),$(eval $(call pnr_views,$(part))))
+$(foreach part,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(part))))
 
 # Every level to GDS, partitions first
 .PHONY: layout
@@ -252,3 +258,43 @@ pin-order: $(foreach level,$(LEVELS),$(PNR_DIR)/$(level)/pin_order.csv)
 
 $(PNR_DIR)/%/pin_order.csv: $(PNR_DIR)/%/5_final.def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $< $@
+
+# ----------------------------------------------------------------------------
+# Revision B1: metal-only change of revision B's top
+# ----------------------------------------------------------------------------
+
+# The change stage edits revision B's routed top on its spare cells, with
+# revision B's partitions, and writes revision B1's database, DEF, netlist
+# and GDS. Its edits name revision B's final nets.
+ifeq ($(REV),b)
+ECO_DIR   := build/b1/pnr/fumarole_rob
+ECO_EDITS := eco/revb1/edits.tcl
+
+.PHONY: metal-eco
+
+metal-eco: $(ECO_DIR)/5_final.gds
+
+$(ECO_DIR)/5_final.sha: FORCE $(PNR_DIR)/fumarole_rob/5_final.odb $(VIEWS_fumarole_rob)
+	$(call stamp,$(PNR_DIR)/fumarole_rob/5_final.odb $(VIEWS_fumarole_rob) constraints/fumarole_rob.func.sdc \
+	  flow/metal_eco.tcl flow/spares.tcl $(ECO_EDITS) $(call level_settings,fumarole_rob) $(FLOW_COMMON),metal $(THREADS))
+
+# The partitions of revision B and the top's scan chains stand beside the
+# changed top, so that the checks of the hierarchy run on revision B1 too.
+$(ECO_DIR)/5_final.odb: $(ECO_DIR)/5_final.sha
+	@echo "metal change of fumarole_rob"
+	@$(call pnr_env,fumarole_rob) RESULTS=$(ECO_DIR) START_DB=$(PNR_DIR)/fumarole_rob/5_final.odb EDITS=$(ECO_EDITS) \
+	  $(PNR) -threads $(THREADS) -exit flow/metal_eco.tcl > $(ECO_DIR)/metal_eco.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/metal_eco.log; exit 1; }
+	cp $(PNR_DIR)/fumarole_rob/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+	$(foreach part,$(PARTITIONS),ln -sfn ../../b/pnr/$(part) $(dir $(ECO_DIR))$(part) &&) true
+
+$(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.v $(ECO_DIR)/5_final.spef: $(ECO_DIR)/5_final.odb
+
+$(ECO_DIR)/5_final_gds.sha: FORCE $(ECO_DIR)/5_final.odb $(GDS_fumarole_rob) $(LEFS_fumarole_rob)
+	$(call stamp,$(ECO_DIR)/5_final.def flow/stream.py $(GDS_fumarole_rob) $(LEFS_fumarole_rob) $(CELL_GDS) $(CELL_LEFS),metal $(GDS_EMPTY))
+
+$(ECO_DIR)/5_final.gds: $(ECO_DIR)/5_final_gds.sha
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_DIR)/5_final.def GDS=$@ ALLOW_EMPTY="$(GDS_EMPTY)" \
+	  LEFS="$(CELL_LEFS) $(LEFS_fumarole_rob)" LAYOUTS="$(CELL_GDS) $(GDS_fumarole_rob)" \
+	  $(PYTHON) flow/stream.py > $(ECO_DIR)/5_final_gds.log 2>&1 || { tail -n 30 $(ECO_DIR)/5_final_gds.log; exit 1; }
+endif

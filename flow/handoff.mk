@@ -56,7 +56,7 @@ $(HANDOFF_DIR)/$(1)/abstract.pass: $(HANDOFF_DIR)/$(1)/$(1).lef $(PNR_DIR)/$(1)/
 
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(PNR_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -88,7 +88,7 @@ $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc.s
 
 endef
 
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+$(foreach level,$(PNR_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # Hand-off constraints against the project's
@@ -143,7 +143,7 @@ handoff-sdc-check-$(1): $(foreach run,$(SDC_CHECK_RUNS),$(SDC_CHECK_DIR)/$(1).$(
 
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call sdc_check_level,$(level))))
+$(foreach level,$(PNR_LEVELS),$(eval $(call sdc_check_level,$(level))))
 
 .PHONY: handoff-sdc-check
 
@@ -174,7 +174,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(PNR_DIR)/$(1)/$(1)_%.lib
 
 endef
 
-$(foreach part,$(PARTITIONS),$(eval $(call handoff_partition,$(part))))
+$(foreach part,$(PNR_PARTITIONS),$(eval $(call handoff_partition,$(part))))
 
 # ----------------------------------------------------------------------------
 # Top

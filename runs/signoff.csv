@@ -31,6 +31,22 @@ fumarole_rob-b,setup_slack_ns,0.076062
 fumarole_rob-b,synth_cells,4691
 fumarole_rob-b,timed_endpoints,9476
 fumarole_rob-b,wire_length_um,285241
+fumarole_rob-b1,bench_cycles,8349
+fumarole_rob-b1,bench_retire_latency_cycles,5
+fumarole_rob-b1,bench_retire_per_kcycle,8000
+fumarole_rob-b1,cell_area_um2,1719.77
+fumarole_rob-b1,core_area_um2,44699.5
+fumarole_rob-b1,die_area_um2,45331.8
+fumarole_rob-b1,excepted_endpoints,8
+fumarole_rob-b1,exceptions,6
+fumarole_rob-b1,hold_slack_ns,0.011212
+fumarole_rob-b1,max_delays_ns,0.5
+fumarole_rob-b1,period_ns,1.111
+fumarole_rob-b1,power_mw,93.8716
+fumarole_rob-b1,setup_slack_ns,0.076061
+fumarole_rob-b1,synth_cells,4696
+fumarole_rob-b1,timed_endpoints,9478
+fumarole_rob-b1,wire_length_um,285513
 rob_bank,bench_cycles,8345
 rob_bank,bench_retire_latency_cycles,4
 rob_bank,bench_retire_per_kcycle,8000

@@ -31,17 +31,19 @@ step() {
   fi
 }
 
-# Revision B's sources: the patches must apply to the checkout
+# Revision B's and B1's sources: the patches must apply to the checkout
 step revb-source make revb-source
+step revb1-source make revb1-source
 
 # Function: lock, design, bench and mutants of the top, lock and design of
-# the partitions, and lock, design and bench of revision B's top, beside the
-# layout steps
+# the partitions, and lock, design and bench of revision B's and B1's top,
+# beside the layout steps
 (
   step signoff-function-fumarole_rob signoff run signoff/fumarole_rob.toml --only lock,design,bench,mutants --out build/ci/function-fumarole_rob
   step signoff-function-rob_bank     signoff run signoff/rob_bank.toml     --only lock,design --out build/ci/function-rob_bank
   step signoff-function-rob_commit   signoff run signoff/rob_commit.toml   --only lock,design --out build/ci/function-rob_commit
   step signoff-function-b-fumarole_rob signoff run signoff/b/fumarole_rob.toml --only lock,design,bench --out build/ci/function-b-fumarole_rob
+  step signoff-function-b1-fumarole_rob signoff run signoff/b1/fumarole_rob.toml --only lock,design,bench --out build/ci/function-b1-fumarole_rob
 ) &
 function_job=$!
 
@@ -64,6 +66,10 @@ step signoff-early-fumarole_rob signoff run signoff/fumarole_rob.toml --early bu
 # Revision B's commit partition: synthesis and early sign-off
 step synth-b-rob_commit make REV=b synth-rob_commit
 step signoff-early-b-rob_commit signoff run signoff/b/rob_commit.toml --early build/b/synth/rob_commit/netlist.v --out build/ci/early-b-rob_commit
+
+# Revision B1's top: synthesis of its RTL and early sign-off
+step synth-b1-fumarole_rob make REV=b1 synth-fumarole_rob
+step signoff-early-b1-fumarole_rob signoff run signoff/b1/fumarole_rob.toml --early build/b1/synth/fumarole_rob/netlist.v --out build/ci/early-b1-fumarole_rob
 
 # Scan shift of the placed main partition; reset check of the RTL and of
 # the latest netlist of every level

@@ -7,7 +7,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Arguments
-# Revisions to run, a then b by default. With --checks-only the layouts,
+# Revisions to run, a then b by default; revision B1, the metal change of
+# revision B's top, follows revision B. With --checks-only the layouts,
 # views and sign-off runs are taken as they stand and only the own checks
 # run.
 checks_only=0
@@ -15,7 +16,7 @@ revisions=()
 for argument in "$@"; do
   case $argument in
     --checks-only) checks_only=1 ;;
-    a|b)           revisions+=("$argument") ;;
+    a|b|b1)        revisions+=("$argument") ;;
     *)             echo "signoff_all: unknown argument '$argument'"; exit 2 ;;
   esac
 done
@@ -97,21 +98,46 @@ judge_revision() {
   done
 }
 
+# Revision B1: sources, synthesis of its RTL, the metal change of revision
+# B's top, its proof against the RTL, sign-off and the own checks of the
+# top, with revision B's partitions
+judge_metal_revision() {
+  if [[ $checks_only -eq 0 ]]; then
+    step b1 block revb1-source make revb1-source
+    step b1 fumarole_rob synth make REV=b1 synth-fumarole_rob
+    step b1 fumarole_rob metal-eco make REV=b metal-eco
+    step b1 fumarole_rob equiv make REV=b1 equiv-metal-eco
+    step b1 fumarole_rob signoff signoff run signoff/b1/fumarole_rob.toml
+  fi
+  local netlist=fumarole_rob=build/b1/pnr/fumarole_rob/5_final.v
+  step b1 block flat-timing make REV=b1 flat-timing
+  step b1 block reset-check make REV=b1 reset-check RESET_ARGS=$netlist
+  step b1 fumarole_rob scan-shift make REV=b1 scan-shift "SCAN_ARGS=levels=fumarole_rob $netlist"
+}
+
 # Revision B starts from revision A's final layouts and views, so it is
 # built once they stand; its sign-off then runs beside revision A's.
 if [[ $checks_only -eq 1 ]]; then
   for revision in "${revisions[@]}"; do
-    judge_revision "$revision"
+    if [[ $revision == b1 ]]; then
+      judge_metal_revision
+    else
+      judge_revision "$revision"
+    fi
   done
 elif [[ "${revisions[*]}" == "a b" ]]; then
   build_revision a
   judge_revision a &
-  (build_revision b && judge_revision b) &
+  (build_revision b && judge_revision b && judge_metal_revision) &
   wait
 else
   for revision in "${revisions[@]}"; do
-    build_revision "$revision"
-    judge_revision "$revision"
+    if [[ $revision == b1 ]]; then
+      judge_metal_revision
+    else
+      build_revision "$revision"
+      judge_revision "$revision"
+    fi
   done
 fi
 
