@@ -15,7 +15,10 @@ bound. A second review of the plan, against the design as built, gave
 findings R13 to R16 and found R12 again. Revision B's shared carried
 parity (specification section 11.2) was reviewed in the same way, by a
 reviewer given only the requirements, the specification and revision B's
-patch, and gave findings R17 to R20.
+patch, and gave findings R17 to R20. Revision B's spare cells, revision
+field and metal change stage (specification section 12) were reviewed
+before they were built, by a reviewer given only the requirements, the
+specification and the interface, and gave findings R21 to R32.
 
 The table below lists the findings, their fixes and the test or run that
 covers each. Runs named ``+test=NAME`` are runs of the top-level testbench.
@@ -129,4 +132,63 @@ covers each. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - The shared carried parity has nine inputs, so each entry's check takes five XOR levels where the former ten-input XOR took four, on the path from the status flops through the head select to ``head_triple``.
      - None: the path meets its budget with the extra level, and the shared form is 20.6 um2 a partition smaller than the former four-level form. The four-level alternative that shares the eight-bit term, one XOR2 more an entry, was not built.
      - Sign-off slack of revision B's bank partition at SS on the ``head_triple`` outputs.
-
+   * - R21
+     - high
+     - The plan made metal changes on the top alone, while most spares stand in the partitions, where the status parity and the word parity cut lie; a bank change must also serve all four copies.
+     - Section 12.3: the stage runs on any level's routed database; a partition change is made in its master, its views are written again, its abstract must equal revision A's, and the top is signed off with the new views.
+     - Drill B1 on the top (run 35). No partition drill was run.
+   * - R22
+     - high
+     - A used spare flop whose clock pin joins the nearest clock leaf would mostly land behind an entry's clock gate in the bank, and rerouting that leaf moves the skew and hold of every flop on it.
+     - Spare flops are clocked from the level's clock port at the floorplan, so each is a sink of the ungated tree, and no change edits a clock net (section 12.1).
+     - Drill B1: the used flop keeps its clock net, sign-off timing of revision B1 (run 35).
+   * - R23
+     - high
+     - Spare flops without clock, scan or reset leave unconstrained data pins, and a used one becomes a non-scan flop, against the requirements' full scan.
+     - Spare flops are the design's scan flop, on the clock tree and stitched into the chains with only the data input tied; a needed reset comes from a spare AND2 (section 12.1).
+     - Floorplan check of chain lengths, scan shift through every chain of revision B and B1, the flow's unconstrained-endpoint check at every stage (run 34).
+   * - R24
+     - high
+     - Frozen pins leave no path from the AXI registers into the partitions, so a report-only mode or a check disable set from software cannot be added in metal.
+     - Section 12.1 states what the spares cannot change: no signal crosses a partition edge, and a new machine-check kind can reach the top only in the flush cause, for which 6'h32 to 6'h3F are free. No option ties were added.
+     - None: the limit is stated, not built around.
+   * - R25
+     - medium
+     - Seven flops in rob_commit cannot add one bit to each of the eight slots of the spare stage, and per-half or whole-word parity changes need more XORs than the nearby groups hold.
+     - rob_commit's groups hold two flops each, eight of them above y = 60 um over the stop and spare stage. Changes over a whole word or every entry are stated as needing new base layers (section 12.1).
+     - Spare report of the floorplan (run 34).
+   * - R26
+     - medium
+     - Synthesis could fold a dont-touch tie's constant into the read select, so moving its load would flip nothing; B1 flips only bit 12, 0 to 1.
+     - Each tie is kept by synthesis as instantiated, and the floorplan stage fails unless each drives exactly one cell input (section 12.2).
+     - Floorplan stage of revision B (run 34); drill B1 flips bit 12 and the testbench reads ID. No flip from 1 to 0 was run.
+   * - R27
+     - medium
+     - A change on the one-cycle retire loop adds a spare gate and a detour, and the plan reserves no slack for it.
+     - None: no margin is reserved. The loop's measured slack in revision B is given in record 15.
+     - Sign-off setup slack of revision B's partitions at SS (run 34).
+   * - R28
+     - medium
+     - One tie cell drives about 33 inputs of its group, and the plan forbids buffering the tie net.
+     - None: the tie net spans one run of 6 to 7.5 um, and sign-off's slew, capacitance and fanout checks cover it.
+     - Sign-off electrical item of every level of revision B (run 34).
+   * - R29
+     - medium
+     - Groups fixed before placement at predicted spots may fall in channels, on the keep-out or far from the logic, and the utilization with spares was not given.
+     - Groups are placed only on free sites outside macros, halos, blockages and fences; the top's groups were moved next to its registers after a first layout put three of them 19 to 60 um from any flop (run 34); section 10.2 gives utilization with spares.
+     - Floorplan check of utilization with spares; sign-off placement item (run 34).
+   * - R30
+     - medium
+     - Moving a load off a net reroutes it whole, an antenna diode would change the base layers, and the plan named no check of the base layers.
+     - The stage adds no cell and repairs no antenna, and stops if the cell count changes; sign-off's frozen item keeps base_layers (section 12.3).
+     - Revision B1's frozen item, antenna item and the stage's record (run 35).
+   * - R31
+     - medium
+     - B1 changes only the top, in one direction, and the requirements allow no demos; its register change stood only in the specification.
+     - B1 is the drill of the procedure, with its own sign-off configuration and [frozen] table, built by make signoff; its registers are in interface section 7.4.
+     - Sign-off of revision B1 and its testbench run +test=mc_overflow (run 35).
+   * - R32
+     - low
+     - Spares chosen one at a time for a chain of cells can scatter over groups, and no substitute kind is defined when one runs out.
+     - The stage takes each spare nearest the pins already on its nets, or nearest the spares taken before it, records each place, and stops when a kind runs out (section 12.3).
+     - The stage's record of revision B1 (run 35).

@@ -392,17 +392,17 @@ chosen on the flow's extraction, and sign-off extracts again, so a
 ``head_row`` slack of ``rob_commit`` reads about 3 ps apart between the
 two. The parasitics files hold one extraction for all corners (section 3).
 
-Revision B gives SIGNOFF PASS at every level in runs 30 and 32 and under
-the release bars in run 33, and its own checks pass. Its top's clock tree is planned, with its root at the clk pin, and
-the tree stage stops when the tree grows past 8 levels or 375 ps of mean
-arrival at SS. Its partitions are built with half-drive logic cells to meet
-their utilization targets (56.3% and 53.2%), so the block has 34.1% more
-cells than revision A. Hold at the top's dispatch inputs is the least
-margin of revision B: +9.3 ps at FF at the top and +3.2 ps in flat timing.
-Under the release bars of run 33 the upset runs do not count, and four
-mutants of ``rob_commit``'s word parity check and machine-check walk
-survive its own bench (26 of 30 caught, against the bar of 85%), and three
-at the top (27 of 30).
+Revision B gives SIGNOFF PASS at every level in run 34, with its spare
+cells (section 13), and its own checks pass. Its top's clock tree is
+planned, with its root at the clk pin, and the tree stage stops when the
+tree grows past 8 levels or 375 ps of mean arrival at SS. Its partitions
+are built with half-drive logic cells to meet their utilization targets
+(56.6% and 53.7% with the spare cells), so the block has 34.2% more cells
+than revision A. Hold in ``rob_commit`` is the least margin of revision B:
++5.1 ps at FF, and +5.2 ps in flat timing. Under the release bars of run 33
+the upset runs do not count, and four mutants of ``rob_commit``'s word
+parity check and machine-check walk survive its own bench (26 of 30
+caught, against the bar of 85%), and three at the top (27 of 30).
 
 12 Revision B
 =============
@@ -421,7 +421,7 @@ partition outlines and places   section 7                   same
 views and their files           section 2                   same, in ``build/b/handoff``, ``views/b``
 port budgets                    section 6                   same
 scan ports and chain count      29 chains                   same
-ID register, revision field     8'h0A                       8'h0B
+ID register, revision field     8'h0A, constant             8'h0B, one tie cell a bit (section 13)
 entry word bits 63:62           zero                        word parity, written at allocation
 ``head_parity_err`` (inside)    driven 0                    driven by each bank's status parity
 ``redir_cause`` 6'h30, 6'h31    not used                    word parity, status parity
@@ -430,17 +430,19 @@ machine-check flush             none                        failing slot and you
                                                             the failing entry's index
 MC_* registers, 0x020 to 0x02C  read 0                      first machine check, count since reset
 retire latency                  4 cycles                    5 cycles, from the spare stage
-scan flops, bank, commit,       1,164, 1,337, 922, 72       1,292, 1,729, 1,016, 72
-top clk, top aclk
-longest chain                   291                         346 (run 30)
-utilization, bank and commit    51.2%, 49.5% (run 13)       56.3%, 53.2% at the floorplan (run 30)
-setup slack at SS, worst level  +14.5 ps (run 13)           +15.9 ps, ``rob_commit`` (run 30)
-hold slack at FF, worst level   +3.7 ps (run 13)            +5.3 ps, ``rob_commit`` (run 30)
-flat timing, setup at SS and    +17.1 ps, +4.0 ps (run 13)  +44.8 ps, +3.2 ps (run 30)
+scan flops, bank, commit,       1,164, 1,337, 922, 72       1,301, 1,743, 1,027, 77 with the spare
+top clk, top aclk                                           flops
+spare cells                     none                        162, 133 and 296 (section 13)
+longest chain                   291                         349 (run 34)
+utilization, bank and commit    51.2%, 49.5% (run 13)       56.6%, 53.7% at the floorplan, spare
+                                                            cells included (run 34)
+setup slack at SS, worst level  +14.5 ps (run 13)           +17.5 ps, ``rob_commit`` (run 34)
+hold slack at FF, worst level   +3.7 ps (run 13)            +5.1 ps, ``rob_commit`` (run 34)
+flat timing, setup at SS and    +17.1 ps, +4.0 ps (run 13)  +47.1 ps, +5.2 ps (run 34)
 hold at FF
-VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       1.66%, 0.44% (run 32)
-power at TT                     92.6 mW (run 13)            93.6 mW (run 30)
-sign-off                        PASS, all levels (runs 13   PASS, all levels (runs 30 and 32); release
+VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       1.67%, 0.44% (run 34)
+power at TT                     92.6 mW (run 13)            93.9 mW (run 34)
+sign-off                        PASS, all levels (runs 13   PASS, all levels (run 34); release
                                 and 32); release bars       bars passed at every level (run 33)
                                 passed (runs 14 and 33)
 ==============================  ==========================  ==========================================
@@ -449,3 +451,64 @@ The execution cluster must not use causes 6'h30 to 6'h3F in either
 revision. In revision B the spare stage adds one register before the
 retire, free-list and redirect outputs, so each appears one cycle later
 than in revision A, and throughput is unchanged.
+
+13 Spare cells and metal changes
+================================
+
+Revision B carries spare cells at every level, so that a fix of its
+silicon can be made in metal alone; revision A carries none. Each group is
+one run of 18 cells on one row (19 in ``rob_commit``): a ``TIELOx1`` that
+holds every logic input of the group, a spare ``TIEHIx1``, one ``SDFHx1``
+(two in ``rob_commit``), two ``XOR2xp5``, an ``XNOR2xp5``, two ``NAND2xp5``,
+two ``NOR2xp33``, an ``AND2x2``, an ``OR2x2``, an ``AOI21xp5``, an
+``OAI21xp5``, an ``AOI22xp5``, two ``INVx1`` and a ``BUFx2``. Cells are
+named ``spare_GROUP_KIND_N``, and the group's tie net ``spare_GROUP_tie``.
+The table below gives where the groups of each level stand, as the row
+origin of each run in um (``reports/spares.rpt`` and the floorplan log of
+each level).
+
+============  ============================================================
+Level         Groups
+============  ============================================================
+rob_bank      b1 (8.0, 5.9), b2 (8.0, 37.8), b3 (22.0, 21.6), b4 (34.0,
+              10.0), b5 (42.0, 33.8), b6 (52.0, 17.8), b7 (60.0, 5.9), b8
+              (68.0, 37.8), b9 (74.0, 21.6); the same in every copy, mirrored
+              with it
+rob_commit    c1 (7.0, 10.0), c2 (21.0, 34.0), c3 (7.0, 51.8), c4 (21.0,
+              63.7), c5 (7.0, 75.9), c6 (21.0, 88.0), c7 (10.0, 95.9)
+top           south strip along the AXI slave, on ``aclk``: t1 (70.0, 8.1),
+              t2 (95.0, 7.8), t3 (120.0, 8.1), t4 (140.0, 15.9), t5 (82.0,
+              17.8); beside the machine-check registers: t6 (156.0, 20.0),
+              t7 (166.0, 25.9), t8 (176.0, 76.1), t9 (176.0, 132.3); west
+              strip: t10 (17.9, 23.8), t11 (17.9, 69.9); north strip: t12
+              (30.0, 135.8), t13 (84.0, 141.8), t14 (130.0, 141.8), t15
+              (270.0, 139.9), t16 (190.0, 141.8)
+============  ============================================================
+
+Logic spares are fixed and marked dont-touch. Spare flops are fixed scan
+flops on the level's clock and in its chains, with the data input tied, so
+a used one keeps its clock and its place in a chain. The revision field's
+eight ties stand in one run at about (78, 5) um in the top's south strip,
+each beside its spare tie of the other value, ``spare_revision_i``.
+
+A metal change is written as netlist edits of the level's final netlist
+(``eco/revb1/edits.tcl`` is the example) and applied by ``make REV=b
+metal-eco``, which runs ``flow/metal_eco.tcl`` on the routed database:
+
+- ``use_spare LABEL KIND {PIN NET ...}`` takes the nearest free spare of
+  the kind, for a flop on the clock named by ``clock``; a net is an
+  existing name, ``new:NAME`` or ``pin:INST/PIN``.
+- ``move_loads NET NEW`` moves the loads of one net onto another.
+- ``flip_revision BIT`` moves a revision bit to its spare tie.
+
+The stage checks that every spare is in place with its planned cell,
+stops if a cell would be added or removed, routes the changed nets again
+and writes ``build/b1/pnr/fumarole_rob`` with a record of the spares used
+and left and of the timing through them. The changed RTL and testbench
+stand as patches in ``eco/revb1``. A change is signed off by the proof
+against the changed RTL (``make REV=b1 equiv-metal-eco``) and by a sign-off
+configuration of its own (``signoff/b1/fumarole_rob.toml``) whose frozen
+item holds revision B's base layers, ports, pins, pin order and outline.
+A change in a partition must also write the partition's views again and
+keep its abstract equal to revision A's; that case has not been drilled.
+

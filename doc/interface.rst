@@ -420,7 +420,8 @@ and ignore writes. Writes honour ``axi_wstrb``, one strobe a byte.
 Offset   Name          Access  Dom.  Fields
 =======  ============  ======  ====  ======================================
 0x000    ID            RO      --    [31:16] 16'h524F, [15:8] revision
-                                     (8'h0A in A, 8'h0B in B),
+                                     (8'h0A in A, 8'h0B in B; bits 3:0
+                                     base layers, 7:4 metal),
                                      [7:0] ENTRIES_PER_BANK
 0x004    CTRL          RW      aclk  [0] capture_enable, reset 1
 0x008    STATUS        RO      core  [9:0] occupancy (allocated entries),
@@ -533,3 +534,25 @@ Offset   Name          Fields
 MC_STATUS, MC_INFO and MC_PC keep the first event until ``rst_n``, and
 MC_COUNT counts every later one too. Each reflects a machine check no later
 than cycle ``R+2``, as FAULT_* does.
+
+7.4 Metal revisions
+-------------------
+
+A revision made from revision B by a change in metal alone keeps every
+port, pin and register offset, and reads its metal revision in ID[15:12]
+(specification section 12.2). Revision B1 is such a change, built as a
+drill of the procedure and not delivered. The table below gives what it
+changes.
+
+=======  ============  ====================================================
+Offset   Name          Revision B1
+=======  ============  ====================================================
+0x000    ID            [15:8] 8'h1B
+0x020    MC_STATUS     [0] valid, [1] overflow: a machine check arrived
+                       while valid was set
+=======  ============  ====================================================
+
+Overflow is set by the second machine check after a core reset and by
+every later one, in the cycle in which MC_COUNT counts it, and only
+``rst_n`` clears it. The first machine check never sets it.
+

@@ -279,9 +279,9 @@ Clock gates are ICG cells behind the wrapper ``rob_clock_gate``, with the
 test enable on ``scan_en``. The status flops of each entry, each row of the
 committed map and the dispatch registers are gated.
 
-All flops except the synchronizers are scan flops, stitched after placement
-into chains of at most 400 flops. Each chain stays within one level and one
-clock domain. The table below gives the chains of each level and the bits of
+All flops except the synchronizers and revision B's spare flops (section
+12.1) are scan flops, stitched after placement into chains of at most 400
+flops. Each chain stays within one level and one clock domain. The table below gives the chains of each level and the bits of
 the top's ``scan_in`` and ``scan_out`` that serve them.
 
 ============  ======  ===============  =====================================
@@ -298,19 +298,21 @@ In shift mode both clock ports carry a 100 MHz scan clock, and
 
 The chain count of every level is frozen with revision A's pins, so it is
 set for revision B's flops as well. The table below counts the scan flops of
-both revisions as the layouts of run 20 hold them. Revision B's count for
+both revisions as the layouts of run 34 hold them. Revision B's count for
 ``rob_commit`` includes the spare stage (section 11.3), 43 flops a slot,
 and the flush entry with its PC, less revision A's tail register. Four
-chains would hold 433 flops each, so ``rob_commit`` has five.
+chains would hold 433 flops each, so ``rob_commit`` has five. Each level of
+revision B also holds its spare flops (section 12.1) in its chains.
 
 ============  ========  ======================================  ========  ======  =============
 Level         A flops   Added in revision B                     B flops   Chains  Longest, B
 ============  ========  ======================================  ========  ======  =============
-rob_bank      1,164     128 status parity                       1,292     4       323
-rob_commit    1,337     344 spare stage, 48 flush entry, PC,    1,729     5       346
-                        check and stop
-top, clk      922       78 capture registers, 16 word parity    1,016     6       170
-top, aclk     72        none                                    72        2       36
+rob_bank      1,164     128 status parity, 9 spare              1,301     4       326
+rob_commit    1,337     344 spare stage, 48 flush entry, PC,    1,743     5       349
+                        check and stop, 14 spare
+top, clk      922       78 capture registers, 16 word parity,   1,027     6       172
+                        11 spare
+top, aclk     72        5 spare                                 77        2       39
 ============  ========  ======================================  ========  ======  =============
 
 7 Timing budgets
@@ -694,10 +696,32 @@ revision A's utilization at freeze and revision B's as built in run 30.
 ==============  ===================  ===================  =========  =========
 Level           Die (um)             Core (um)            A          B
 ==============  ===================  ===================  =========  =========
-``rob_bank``    105.432 x 45.384     104.274 x 44.010     51%        56.3%
-``rob_commit``  28.968 x 101.592     27.810 x 100.170     49%        53.2%
+``rob_bank``    105.432 x 45.384     104.274 x 44.010     51%        56.6%
+``rob_commit``  28.968 x 101.592     27.810 x 100.170     49%        53.7%
 top             301.104 x 150.552    299.916 x 149.040    --         --
 ==============  ===================  ===================  =========  =========
+
+Revision B's utilization includes its spare cells (section 12.1), 0.3
+points in ``rob_bank`` and 0.5 in ``rob_commit``; without them it was 56.3%
+and 53.2% (run 30).
+
+The requirements estimated revision B at about 8% more placed cells than
+revision A. That estimate is corrected here to revision B's measured size,
+which is its planned size from now on. The status parity's ninth select
+bit adds 147 um2 of select cells to each bank partition, and the half-drive
+gates that bring both partitions within their utilization targets (run 27)
+build the same logic from more, smaller cells. The table below gives the placed cells
+of each level, taps and fill left out, at release 1.1 (run 32) and with the
+spare cells of release 1.2 (run 34).
+
+==============  ==========  ====================  ====================  =============
+Level           A           B, release 1.1        B, release 1.2        spare cells
+==============  ==========  ====================  ====================  =============
+``rob_bank``    17,106      24,068                24,094                162
+``rob_commit``  11,158      14,118                14,307                133
+top             13,852      14,943                14,716                296
+block           93,434      125,333 (+34.1%)      125,399 (+34.2%)      1,077
+==============  ==========  ====================  ====================  =============
 
 The scan chains keep their count in revision B, with room for its flops at
 every level (section 6.3).
@@ -826,3 +850,150 @@ errors while capture registers hold an event     first event kept, count still i
 sustained workload with no error                 throughput and latency figures as in
                                                  revision A, no machine check
 ===============================================  ===========================================
+
+12 Metal changes of revision B
+==============================
+
+Revision B is the production revision, and its machine check is the part
+most likely to change after its base layers are made. Every level of
+revision B therefore carries spare cells, and the ID register's revision
+field can be changed in metal. Revision A carries neither, so a change to
+its silicon needs new base layers.
+
+12.1 Spare cells
+----------------
+
+Spare cells stand in groups. Each group is one run of sites on one row and
+holds the cells below, chosen for what a change of the machine check needs:
+parity terms, stop and select terms, a register bit, inversion and
+buffering.
+
+======================  =====  ==========================================
+Cell                    Count  Use
+======================  =====  ==========================================
+``TIELOx1`` (R)         1      holds every logic input of the group at 0
+``TIEHIx1`` (R)         1      a 1 for a changed term
+``SDFHx1``              1      a register bit (2 in ``rob_commit``)
+``XOR2xp5``             2      parity
+``XNOR2xp5``            1      parity, compare
+``NAND2xp5``            2      stop and select terms
+``NOR2xp33``            2      stop and select terms
+``AND2x2``              1      enables, synchronous reset
+``OR2x2``               1      sticky bits, read select
+``AOI21xp5``            1      set and hold terms
+``OAI21xp5``            1      set and hold terms
+``AOI22xp5``            1      two-way select
+``INVx1``               2      inversion
+``BUFx2``               1      buffering of a longer net
+======================  =====  ==========================================
+
+A group has 18 cells, 6.102 um long and 1.648 um2, and a group of
+``rob_commit`` 19 cells and 2.012 um2. Logic cells are LVT, as most of the
+design's cells are. The table below gives the groups of each level. Their
+places are in the level's settings of revision B, and they lie denser
+beside the logic of the machine check.
+
+============  ======  =====  =========  ==========================================
+Level         Groups  Cells  Area       Placement
+============  ======  =====  =========  ==========================================
+rob_bank      9       162    14.8 um2   four between x = 20 and 60 um, where the
+                                        status parity's checks lie, five spread
+rob_commit    7       133    14.1 um2   four above y = 60 um over the stop and
+                                        spare stage (eight flops), three below
+top           16      288    26.4 um2   five along the AXI slave's read path in
+                                        the south strip, four beside the
+                                        machine-check registers, seven among
+                                        the registers of the north and west
+                                        strips
+============  ======  =====  =========  ==========================================
+
+The groups are placed at the floorplan, before the logic, on free sites
+outside macros, their halos, blockages and fences, and fixed. Their logic
+cells and tie nets are marked dont-touch, so no later stage moves, resizes,
+removes or buffers them, and all spares count in the floorplan utilization
+of section 10.2. Every logic input of a group is on the net of its
+``TIELOx1`` (``spare_GROUP_tie``), so each output is constant, and outputs
+are left open.
+
+Spare flops are the design's own scan flop. Each is clocked from its
+level's clock port (``aclk`` for the five groups along the AXI slave, else
+``clk``), so it is a sink of the ungated tree from the first layout on,
+and its scan enable is on ``scan_en``. Only its data input is tied. The
+stitching after placement puts it in the chains with the other flops, which
+keep their count and stay under 400 flops (section 6.3). A spare flop that a
+change uses therefore keeps its clock, its place in a chain and full scan,
+and the change never edits a clock net. Spare flops carry no dont-touch,
+which would stop the tree builder and the stitching; the change stage
+checks that each is still in place with its planned cell. None has a reset
+pin, as no scan flop of the kit has one, and a change that needs a reset
+builds it from a spare ``AND2x2``, as the design's own synchronous resets
+are built.
+
+The spares serve changes of logic within a level. Pins are frozen, so no
+change can carry a new signal across a partition edge: a new control from
+the AXI registers cannot reach ``rob_commit`` or the banks, and a new kind
+of machine check can reach the top only through the flush group's cause,
+for which 6'h32 to 6'h3F are free. A change that needs more cells of one
+kind near one place than the nearby groups hold, such as a new parity tree
+over a whole word or a term in each of the 128 entries of a bank, needs new
+base layers.
+
+12.2 Revision field
+-------------------
+
+ID[15:8] is the revision field. Bits 3:0 give the base-layer revision
+(4'hA or 4'hB) and bits 7:4 the metal revision, 0 in the first silicon of a
+revision. Revision B reads 8'h0B.
+
+In revision B each bit of the field is driven by a tie cell of its own,
+instantiated in the RTL (``u_axi_slave.g_revision[i].*.u_revision_tie``)
+and marked dont-touch in synthesis and in layout. The floorplan stage fails
+unless each tie drives exactly one cell input. The eight ties stand in one
+fixed run in the top's south strip, beside the AXI slave's read select, and
+each has beside it a spare tie of the other value (``spare_revision_i``).
+One metal change that moves the bit's load from its tie to that spare tie
+flips the bit.
+
+12.3 Metal-only change
+----------------------
+
+A metal-only change is made on a level's routed database by the metal
+change stage (``flow/metal_eco.tcl``). It takes a list of netlist edits:
+spare cells to use, with the nets of their pins, loads to move from one net
+to another, and revision bits to flip. Each spare is the free one of its
+kind nearest to the pins already on the nets that it joins, or, where it
+joins only new nets, nearest to the spares that the change took before it.
+A spare flop must also be on the clock that the edit names. The stage stops
+if a kind runs out, if a net is left without a driver or a load, or if any
+cell is added or removed. No cell is placed, moved, resized or removed, and
+no antenna is repaired with a diode, so the base layers stay as they are.
+The nets whose pins changed lose their wires and are routed again, and the
+router keeps the other wires where its rules allow. The stage writes the
+database, the DEF, the netlist, the parasitics and the GDS, and a record of
+the spares used and left and of the timing through the changed logic.
+
+A change in a partition is made in its master, so it serves every copy, and
+the partition's timing views are then written again. Its abstract must
+still equal revision A's, and the top is signed off again with the new
+views. The changed RTL is a patch over revision B's, with the testbench's
+change in a patch of its own. The netlist of the stage is proved equal to
+the changed RTL, the testbench tests the change, and sign-off compares the
+layout with revision B's. It must find the base layers, ports, pins, pin
+order and outline unchanged.
+
+12.4 Revision B1
+----------------
+
+Revision B1 is a drill of that procedure on the top. It is not a delivered
+revision. Its change is one that a finished reliability specification
+might ask for: MC_STATUS[1] becomes a sticky overflow bit, set by a machine
+check that arrives while MC_STATUS[0] is set, as FAULT_STATUS[1] is for
+faults, and cleared only by reset. The revision field reads 8'h1B, metal
+revision 1 of revision B. The registers are given in ``interface.rst``
+section 7.4.
+
+Overflow is set in the cycle after the event, in the core domain, as
+MC_COUNT is incremented. The change takes one spare flop of ``clk`` and its
+set, hold and reset terms beside the machine-check registers, and a select
+term in the read path of the AXI slave: seven spares in all, and one
+revision bit.

@@ -79,6 +79,8 @@ the hold buffer nearest each input end with 18 ps or more wherever the
 worst hold through it stayed at 10 ps or more at both corners: 1,218
 buffers became 1,088 and ``--only slack,electrical`` passed, with +8.2 ps
 of hold at FF and +24.3 ps of setup at SS. It is not part of release 1.1.
+No committed script rebuilds that trial, so its figures cannot be rebuilt
+from the repository.
 
 ``budgets_as_signoff`` stays: it lets the bank's routing start at the
 common 20 ps gate, and reads within 1 ps of sign-off. Record 13's

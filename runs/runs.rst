@@ -397,6 +397,46 @@ router's violation count; a dash marks a stage the run did not reach.
      - 0
      - 0
      - 23,815
+   * - 34 (B)
+     - 91e6c7e
+     - rob_bank
+     - sign-off
+     - +34.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 2,910
+   * - 34 (B)
+     - 91e6c7e
+     - rob_commit
+     - sign-off
+     - +17.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,720
+   * - 34 (B)
+     - 91e6c7e
+     - fumarole_rob
+     - sign-off
+     - +76.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 23,802
+   * - 35 (B1)
+     - 1d2f197
+     - fumarole_rob
+     - sign-off
+     - +76.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 23,802
 
 Synthesis slack is the synthesis tool's own timing with ideal clocks. Area
 at the top includes the partitions as blocks. Run 2's flat row times the
@@ -426,3 +466,7 @@ sign-off run judged in full, so it has no rows (record 14). Run 32 is
 run 33 is ``signoff run --release`` on every level of run 32's build; both
 judged the layouts of runs 13 and 30, rebuilt with the same DEF checksums,
 so they have no rows of their own.
+
+Run 34 builds revision B with its spare cells and revision field, and run
+35 is revision B1, made from run 34's top by the metal change stage alone
+(record 15). Revision B1's partitions are run 34's.

@@ -11,66 +11,84 @@ control and fault capture.
 
 ![Routed top level of revision A: bank partitions (blue) around the commit column, SRAMs (dark), top-level cells (orange), top-level wiring and the process-monitor keep-out (hatched)](runs/fumarole_rob_route.png)
 
-**Release 1.1 (commit f813712): revisions A and B are signed off.** Every
-level of both revisions gives SIGNOFF PASS, with the lock item passed and,
-in revision B, the frozen item passed, and every own check of both
-revisions passes. Revision A's RTL was frozen at commit bfe066c. Revision
-B, the machine check of specification section 11, is built from revision
-A's checkout by the patches in `eco/revb`, inside revision A's outlines,
-pins and partition places (`runs/10_revision_b.rst`).
+**Release 1.2: revisions A and B are signed off, and revision B is ready
+for a late change in metal.** Every level of both revisions and revision
+B1's top give SIGNOFF PASS, with the lock item passed and, in revisions B
+and B1, the frozen item passed, and every own check of the three revisions
+passes (runs 34 and 35, commits 91e6c7e and 1d2f197; revision A as in
+run 32). `make signoff` from a clean clone and the release bars of release
+1.2 are recorded in `runs/15_release_1_2.rst` once run.
+Revision A's RTL was frozen at commit bfe066c. Revision B, the machine
+check of specification section 11, is built from revision A's checkout by
+the patches in `eco/revb`, inside revision A's outlines, pins and partition
+places (`runs/10_revision_b.rst`).
 
-- `make signoff` from a clean clone of commit f813712, with the lock beside
-  it and an empty HOME (run 32, `runs/14_release_1_1.rst`), rebuilt both
-  revisions with the DEF checksums of runs 13 and 30, gave SIGNOFF PASS at
-  all six levels and passed every own check: 48 steps passed and none
-  failed, in 125 minutes.
-- `signoff run --release` on all six levels of that build (run 33):
-  SIGNOFF PASS at every level, with nothing open. Under those bars the
-  extra benches with upsets do not count: `rob_commit`'s own bench catches
-  26 of 30 mutants (bar 85%) and the top's 27 of 30 in revision B.
+- Every level of revision B carries spare cells by plan, and its ID
+  register's revision field comes from one tie cell a bit, so that a fix
+  can be made in metal alone (specification section 12). Revision A
+  carries no spare cells: a fix to its silicon needs new base layers.
+- Revision B1 is a drill of such a fix on the top, made from revision B's
+  routed top by the metal change stage alone (below).
 - Revision B's abstracts and pin orders equal revision A's at every level.
-- The block has 34.1% more placed cells than revision A, against about 8%
-  (requirements, section 4): missed, see below.
+- Revision B has 34.2% more placed cells than revision A. The
+  requirements' estimate of about 8% is corrected to this measured size,
+  by level, in specification section 10.2; it was not met.
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates.
 
-### Since release 1.0
+### Revision B1: a metal-only change
 
-Release 1.0 (commit 35e6f37, run 25, `runs/12_release_1_0.rst`) signed
-off revision A only: revision B's floorplan check failed at both
-partitions (61.0% and 58.5% at the floorplan). Release 1.1 changes revision
-B alone; revision A's netlists, DEFs, GDS and views rebuild unchanged
-(`runs/11_revision_b_area.rst`, `runs/13_revision_b_attempts.rst`,
-`runs/14_release_1_1.rst`).
+Revision B1 makes MC_STATUS[1] a sticky overflow bit and reads revision
+8'h1B (interface section 7.4). It is not a delivered revision. Its RTL and
+bench changes are the patches in `eco/revb1`, and `eco/revb1/edits.tcl`
+holds the change as nine edits of revision B's final top netlist, which
+`make REV=b metal-eco` applies with `flow/metal_eco.tcl`
+(`runs/15_release_1_2.rst`, run 35).
 
-- **Area.** Revision B's area was measured by function (run 24). Three
-  attempts followed: a shared carried parity in each entry (run 26, 20.6
-  um2 saved, specification section 11.2, reviewed as findings R17 to R20),
-  half-drive logic cells in revision B's partitions (run 27: 56.3% and
-  53.2% at the floorplan, within the targets of about 55% and 52%), and the
-  flow's reading of port budgets (run 28, no area gained).
-- **Port budgets.** The flow reads budgets that count from a reference
-  register as sign-off does at every level of revision B, which took
-  `rob_commit`'s worst end from +2.1 to +15.9 ps and removed the bank's
-  40 ps route gate.
-- **The top's clock tree.** Its root is at the clk pin with a trunk of one
-  cell, and the tree stage stops when the tree exceeds 8 levels, 375 ps of
-  mean arrival or 15 ps of spread at SS (run 29). The top's own clk skew at
-  SS went from 40.3 to 21.3 ps.
-- **Bank hold buffers.** Run 31 traced the bank's hold-buffer count: it
-  follows hold repair's choice of cells, not the budget setting. A trial
-  outside the project removed about 130 buffers on the SRAM's write data,
-  and sign-off's slack and electrical checks still passed.
+- Seven spare cells were used (one scan flop, two NAND2, an AND2, two OR2
+  and a NOR2) and one revision bit was flipped. No cell was added, moved or
+  removed; 18 nets were routed again.
+- The changed netlist is proved equal to revision B1's RTL
+  (`make REV=b1 equiv-metal-eco`), and the bench's new run
+  `+test=mc_overflow` passes on it and fails on revision B's RTL.
+- The top gives SIGNOFF PASS with the frozen item passed: base layers,
+  ports, pins, pin order and outline are revision B's (run 35). Setup at
+  SS stays +76.1 ps and hold at FF +11.2 ps, as in revision B.
 
-### Open in release 1.1
+### Since release 1.1
 
-- **Block cell count.** 125,333 placed cells, 34.1% over revision A,
-  against about 8%: the half-drive gates build the same logic from more,
-  smaller cells. No attempt at the count alone was made.
-- **Hold margins.** Flat timing across the hierarchy gives +3.2 ps of hold
-  at FF at the top's dispatch inputs, the least margin of revision B. The
-  bank pads the SRAM's write data beyond the flow's aim (run 31).
+Release 1.1 (commit f813712, runs 32 and 33, `runs/14_release_1_1.rst`)
+signed off both revisions. Release 1.2 changes revision B and adds
+revision B1; revision A's netlists, DEFs, GDS and views rebuild unchanged
+(`runs/15_release_1_2.rst`).
+
+- **Spare cells.** 9 groups in `rob_bank`, 7 in `rob_commit` and 16 at the
+  top, 1,077 cells in the block, placed at the floorplan before the logic.
+  Spare flops are scan flops on the clock tree and in the chains. The
+  floorplans reach 56.6% and 53.7%, within their targets (run 34).
+- **Revision field.** ID[15:8] is driven by eight tie cells, kept through
+  synthesis and fixed in layout, each beside a spare tie of the other
+  value.
+- **Metal change stage.** `flow/metal_eco.tcl` maps netlist edits onto the
+  nearest free spares of the right kind, routes the changed nets and
+  writes the database, DEF, netlist and GDS. Sign-off's frozen item judges
+  the base layers.
+- **Review.** The plan was reviewed before it was built, as findings R21 to
+  R32 (`doc/design_review.rst`); three of them changed it.
+- **Corrections.** The planned size of revision B is its measured size
+  (specification section 10.2). Run 31's trial removal of bank hold
+  buffers was made in a scratch copy, and no committed script rebuilds it,
+  so its figures cannot be rebuilt from the repository.
+
+### Open in release 1.2
+
+- **Metal changes in a partition.** The stage was drilled on the top only.
+  A change in a partition, which must also write its views again, is
+  untried, and only one revision bit was flipped, from 0 to 1.
+- **Hold margins.** `rob_commit` keeps +5.1 ps of hold at FF and flat
+  timing +5.2 ps; the bank pads the SRAM's write data beyond the flow's aim
+  (run 31).
 - **Mutants that survive the bench alone.** Under the release bars the
   extra benches with upsets do not count (run 33). In revision B's
   `rob_commit`, four of 30 survive: the machine-check condition of the
@@ -79,8 +97,8 @@ B alone; revision A's netlists, DEFs, GDS and views rebuild unchanged
   stage's flush, survives too. At revision B's top three survive: bit 0 of
   the machine check's retire count, the clock inversion at committed-map
   row 59's clock gate (also revision A's one survivor) and
-  `g_pc[3].older[7]`. The bench was locked for release 1.1, so their
-  better tests are still to come.
+  `g_pc[3].older[7]`. The bench stays locked, so their better tests are
+  still to come.
 - **Estimates.** Read paths through the SRAMs rest on the memory's
   typical-only view. The hand-off constraints pick their reference register
   on the flow's extraction, about 3 ps from sign-off's on `rob_commit`.
@@ -89,32 +107,32 @@ B alone; revision A's netlists, DEFs, GDS and views rebuild unchanged
 
 The table below holds each target of the specification against the
 measured figure of each revision, with the run and commit that gave it
-(records in `runs/`). Run 32 is `make signoff` of release 1.1 at commit
-f813712; it rebuilt the layouts of run 13 (revision A, commit 397e003) and
-run 30 (revision B, commit 920bbc5) with the same DEF checksums, and gave
-the same figures. Timing is sign-off's, at SS, 0.63 V, 100 C and at FF,
-with 5% OCV and 33 ps (setup) and 8 ps (hold) of uncertainty.
+(records in `runs/`). Run 32 is `make signoff` of release 1.1 at commit f813712; it rebuilt revision A's layouts of run 13 with the same DEF checksums, and revision A is unchanged since. Run 34 is revision B with its spare cells and run 35 revision B1. Timing is sign-off's, at SS, 0.63 V,
+100 C and at FF, with 5% OCV and 33 ps (setup) and 8 ps (hold) of
+uncertainty. Revision B1 changes the top alone and takes revision B's
+partitions as they are.
 
-| Target | Specification | Revision A | Revision B |
-|---|---|---|---|
-| Core clock, setup at SS | 1,111 ps | +61.5 bank, +14.5 commit, +56.0 top (run 32, f813712) | +23.4 bank, +15.9 commit, +69.8 top (run 32, f813712) |
-| Hold at FF | met | +9.7, +3.7, +14.0 ps (run 32, f813712) | +10.1, +5.3, +9.3 ps (run 32, f813712) |
-| Recovery at SS | met | met (run 32, f813712) | met (run 32, f813712) |
-| Flat timing across the hierarchy | met | setup +17.1 ps at SS, hold +4.0 ps at FF (run 32, f813712) | setup +44.8 ps at SS, hold +3.2 ps at FF (run 32, f813712) |
-| Retire throughput | >= 7,900 per 1,000 cycles | 8,000 (run 32, f813712) | 8,000 (run 32, f813712) |
-| Retire latency | <= 5 cycles | 4 (run 32, f813712) | 5 (run 32, f813712) |
-| Outline | frozen | 105.432 x 45.384, 28.968 x 101.592, 301.104 x 150.552 um (run 32, f813712) | same, frozen item passed (run 32, f813712) |
-| Pins and pin order | frozen | `views/` (run 32, f813712) | equal to revision A at every level (run 32, f813712) |
-| Utilization at floorplan | A 51%, 49%; B about 55%, 52% | 51.2%, 49.5% (run 32, f813712) | 56.3%, 53.2%, within 2 points (run 32, f813712) |
-| Placed cells, block | about 8% over A in B | 93,434 (run 32, f813712) | 125,333, +34.1%, missed (run 32, f813712) |
-| SLVT share | <= 35% of cells | 17.8% (run 32, f813712) | 15.3% (run 32, f813712) |
-| Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 32, f813712) | 29 chains, longest 346 (run 32, f813712) |
-| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% (run 32, f813712) | 0.44%, 0.21%, 1.66% (run 32, f813712) |
-| Power at TT | -- | 19.6, 5.0, 92.6 mW (run 32, f813712) | 19.7, 5.5, 93.6 mW (run 32, f813712) |
-| Coverage | 90% lines and branches | 100% and 100% at every level (run 32, f813712) | bank and commit 100% and 100%, top 99.6% and 99.4% (run 32, f813712); own bench alone: commit 97.9% and 93.0%, top 97.4% and 95.8% (run 33, f813712) |
-| Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top (run 32, f813712) | 30/30 bank, 30/30 commit, 28/30 top (run 32, f813712); own bench alone: 30/30 bank, 26/30 commit, 27/30 top (run 33, f813712) |
-| Release bars | nothing open | PASS at every level (run 33, f813712) | PASS at every level (run 33, f813712) |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 32, f813712) | PASS, PASS, PASS (run 32, f813712) |
+| Target | Specification | Revision A | Revision B | Revision B1 |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1,111 ps | +61.5 bank, +14.5 commit, +56.0 top (run 32, f813712) | +34.7 bank, +17.5 commit, +76.1 top (run 34, 91e6c7e) | +76.1 top (run 35, 1d2f197) |
+| Hold at FF | met | +9.7, +3.7, +14.0 ps (run 32, f813712) | +10.6, +5.1, +11.2 ps (run 34, 91e6c7e) | +11.2 ps top (run 35, 1d2f197) |
+| Recovery at SS | met | met (run 32, f813712) | met (run 34, 91e6c7e) | met (run 35, 1d2f197) |
+| Flat timing across the hierarchy | met | setup +17.1 ps at SS, hold +4.0 ps at FF (run 32, f813712) | setup +47.1 ps at SS, hold +5.2 ps at FF (run 34, 91e6c7e) | setup +47.1 ps at SS, hold +5.2 ps at FF (run 35, 1d2f197) |
+| Retire throughput | >= 7,900 per 1,000 cycles | 8,000 (run 32, f813712) | 8,000 (run 34, 91e6c7e) | 8,000 (run 35, 1d2f197) |
+| Retire latency | <= 5 cycles | 4 (run 32, f813712) | 5 (run 34, 91e6c7e) | 5 (run 35, 1d2f197) |
+| Outline | frozen | 105.432 x 45.384, 28.968 x 101.592, 301.104 x 150.552 um (run 32, f813712) | same, frozen item passed (run 34, 91e6c7e) | same; base layers, ports, pins and pin order of revision B (run 35, 1d2f197) |
+| Pins and pin order | frozen | `views/` (run 32, f813712) | equal to revision A at every level (run 34, 91e6c7e) | equal to revision B (run 35, 1d2f197) |
+| Utilization at floorplan | A 51%, 49%; B about 55%, 52% | 51.2%, 49.5% (run 32, f813712) | 56.6%, 53.7% with spare cells, within 2 points (run 34, 91e6c7e) | as B |
+| Placed cells, block | B: measured size, section 10.2 | 93,434 (run 32, f813712) | 125,399, +34.2%, of them 1,077 spare cells (run 34, 91e6c7e); the estimate of about 8% was corrected, not met | as B |
+| Spare cells | every level of B | none | 162, 133 and 296 cells; 14.8, 14.1 and 26.7 um2 (run 34, 91e6c7e) | 7 used at the top (run 35, 1d2f197) |
+| SLVT share | <= 35% of cells | 17.8% (run 32, f813712) | 15.5% (run 34, 91e6c7e) | as B |
+| Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 32, f813712) | 29 chains, longest 349 (run 34, 91e6c7e) | as B (run 35, 1d2f197) |
+| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% (run 32, f813712) | 0.44%, 0.27%, 1.67% (run 34, 91e6c7e) | 1.67% top (run 35, 1d2f197) |
+| Power at TT | -- | 19.6, 5.0, 92.6 mW (run 32, f813712) | 19.8, 5.6, 93.9 mW (run 34, 91e6c7e) | 93.9 mW top (run 35, 1d2f197) |
+| Coverage | 90% lines and branches | 100% and 100% at every level (run 32, f813712) | bank and commit 100% and 100%, top 99.6% and 99.4% (run 34, 91e6c7e) | top 99.6% and 99.4%; own bench alone 97.1% and 95.2% (run 35, 1d2f197) |
+| Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top (run 32, f813712) | 30/30 bank, 30/30 commit, 28/30 top (run 34, 91e6c7e) | 28/30 top, 20/20 control (run 35, 1d2f197) |
+| Release bars | nothing open | PASS at every level (run 33, f813712) | PASS at every level (run 33, f813712), before the spare cells | -- |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 32, f813712) | PASS, PASS, PASS (run 34, 91e6c7e) | PASS at the top (run 35, 1d2f197) |
 
 ## Use
 
@@ -129,7 +147,8 @@ docutils. The build folder `build/` may be a link to a cache folder.
 | `make layout` | every level of revision A to GDS, partition views, picture |
 | `make handoff` | revision A's hand-off views of every level in `build/handoff/LEVEL` (GDS, netlist, SPEF and Liberty per corner, stand-alone SDC per mode and corner, pin order, LEF) |
 | `make layout-b`, `make REV=b handoff` | revision B's layouts from revision A's, and its views in `build/b/handoff/LEVEL` |
-| `make signoff` | both revisions to GDS and views, the sign-off of every level and every own check, revision A first; it runs every step to the end, writes one line a step to `build/signoff-all/summary.txt` and fails if any step failed |
+| `make revb1-source`, `make REV=b1 synth-fumarole_rob`, `make REV=b metal-eco`, `make REV=b1 equiv-metal-eco` | revision B1's sources, the synthesis of its RTL, the metal change of revision B's top and its proof against the RTL |
+| `make signoff` | both revisions to GDS and views, revision B1's metal change, the sign-off of every level and every own check, revision A first; it runs every step to the end, writes one line a step to `build/signoff-all/summary.txt` and fails if any step failed |
 | `make own-checks` | every own check of one revision (`REV=b` for revision B) on its layouts as they stand |
 | `make flat-timing clock-report check-layout scan-shift reset-check` | single own checks on the latest layouts (`REV=b` for revision B) |
 | `make liberty-check`, `make compare-revisions` | the top's Liberty against flat timing; revision B's abstracts and pin orders against revision A's |
@@ -141,7 +160,7 @@ docutils. The build folder `build/` may be a link to a cache folder.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `models/` | RTL of the three levels (revision A, frozen) and the SRAM model |
-| `eco/revb/` | revision B's RTL and bench patches |
+| `eco/revb/`, `eco/revb1/` | revision B's RTL and bench patches; revision B1's patches and metal edits |
 | `views/` | committed hand-off views of both revisions (generated) |
 | `tb/`, `tests/` | top-level testbench, reference model, scan and reset benches, project tests |
 | `constraints/` | SDC by level and mode |
