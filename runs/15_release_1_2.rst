@@ -39,7 +39,19 @@ top           16      296    26.7 um2   --                      --
 ============  ======  =====  =========  ======================  ====================
 
 The top's count includes the eight spare ties beside the revision field's
-ties. Synthesis kept the eight ties of ``u_axi_slave.g_revision``, each
+ties. The table below gives revision B's placed cells of each level, taps
+and fill left out, with and without the spare cells.
+
+============  ====================  =======================
+Level         With spare cells      Without spare cells
+============  ====================  =======================
+rob_bank      24,094                23,932
+rob_commit    14,307                14,174
+top           14,716                14,420
+block         125,399               124,322
+============  ====================  =======================
+
+Synthesis kept the eight ties of ``u_axi_slave.g_revision``, each
 driving one input of the ID read select, and the floorplan stage checks
 that this still holds.
 
