@@ -20,11 +20,12 @@ Fumarole-ROB specification. Each figure below names the run that produced
 it, as numbered in the run records in ``runs/``. Revision A is signed off:
 it passed sign-off at all three levels in run 10, in run 11, a rebuild from
 a clean checkout, and in run 13 with the locked outlines, and its own checks
-pass. Revision B (section 12) passes the sign-off command at all three
-levels with its frozen item, and every own check, on the layouts of run
-30. It is not yet signed off, since no ``make signoff`` from a clean
-checkout has been run on those layouts; release 1.0's revision B (run 20)
-failed its floorplan check at both partitions.
+pass. Revision B (section 12), with the spare cells of section 13, is
+signed off at release 1.2: its three levels passed the sign-off command
+with the frozen item in run 34 and again in run 36, a ``make signoff`` from
+a clean checkout that also passed every own check, and the release bars at
+every level in run 37. Revision B1, a drill of a metal-only change of
+revision B's top (section 13), is not a delivered revision.
 
 2 Hand-off views
 ================
@@ -399,10 +400,11 @@ tree grows past 8 levels or 375 ps of mean arrival at SS. Its partitions
 are built with half-drive logic cells to meet their utilization targets
 (56.6% and 53.7% with the spare cells), so the block has 34.2% more cells
 than revision A. Hold in ``rob_commit`` is the least margin of revision B:
-+5.1 ps at FF, and +5.2 ps in flat timing. Under the release bars of run 33
-the upset runs do not count, and four mutants of ``rob_commit``'s word
-parity check and machine-check walk survive its own bench (26 of 30
-caught, against the bar of 85%), and three at the top (27 of 30).
++5.1 ps at FF, and +5.2 ps in flat timing. Under the release bars of run 37
+(as in run 33) the upset runs do not count, and four mutants of
+``rob_commit``'s word parity check and machine-check walk survive its own
+bench (26 of 30 caught, against the bar of 85%), and three at the top (27
+of 30).
 
 12 Revision B
 =============
@@ -442,9 +444,9 @@ flat timing, setup at SS and    +17.1 ps, +4.0 ps (run 13)  +47.1 ps, +5.2 ps (r
 hold at FF
 VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       1.67%, 0.44% (run 34)
 power at TT                     92.6 mW (run 13)            93.9 mW (run 34)
-sign-off                        PASS, all levels (runs 13   PASS, all levels (run 34); release
-                                and 32); release bars       bars passed at every level (run 33)
-                                passed (runs 14 and 33)
+sign-off                        PASS, all levels (runs 13,  PASS, all levels (runs 34 and 36);
+                                32 and 36); release bars    release bars passed at every level
+                                passed (14, 33 and 37)      (run 37)
 ==============================  ==========================  ==========================================
 
 The execution cluster must not use causes 6'h30 to 6'h3F in either

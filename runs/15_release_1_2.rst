@@ -1,17 +1,19 @@
 .. ============================================================================
-.. 15_release_1_2.rst: spare cells, the metal change stage and drill B1
+.. 15_release_1_2.rst: spare cells, the metal change stage, drill B1, release 1.2
 .. ============================================================================
 
-=====================================================================
-Runs 34 and 35: revision B's spare cells, and the metal change drill
-=====================================================================
+============================================================================
+Runs 34 to 37: revision B's spare cells, the metal change drill, release 1.2
+============================================================================
 
 Run 34 builds revision B with the spare cells and the metal-programmable
 revision field of specification section 12, and signs off its three levels.
 Run 35 makes revision B1 from run 34's routed top by the metal change stage
 alone, proves it equal to B1's RTL and signs it off against run 34's
 layout. Both were made on the working tree that became commits 91e6c7e
-(run 34) and 1d2f197 (run 35); every stage ran with four threads.
+(run 34) and 1d2f197 (run 35); every stage ran with four threads. Run 36
+is ``make signoff`` from a clean clone of release 1.2, and run 37 the
+release bars on run 36's build.
 
 Run 34: spare cells in revision B
 =================================
@@ -193,6 +195,138 @@ when one tie was given a second load (``revision tie ... must drive
 exactly one cell input``). The new bench run failed on revision B's RTL and
 on six other bad copies of B1's RTL, among them one whose bit never sets,
 one that sets it on the first event and one that the AXI reset clears.
+
+Run 36: ``make signoff`` of release 1.2
+=======================================
+
+``make signoff`` ran from a clean clone of commit a55a25a with the lock
+beside it, an empty HOME and an empty build folder, from 10:11 to 12:34
+UTC: 143 minutes. It built revision A's layouts and views, then revision
+B's with the spare cells, ran revision A's sign-off and own checks beside
+revision B's build, then revision B's, and last made revision B1 by the
+metal change stage and judged it. Its summary:
+
+::
+
+   signoff_all: 55 passed, 1 failed, 143 minutes
+
+The one failed step is revision A's top sign-off. Its run was killed by
+the kernel, out of memory, at about 11:20, in its ``drc`` item after 27
+items had passed, with no verdict. At that time the machine ran four whole
+sign-off runs: revision A's top and revision B's top of run 36 and the
+release runs of revision A's two partitions (run 37), which had been
+started beside run 36 at 11:12, and the machine has 47 GB. The step's
+command, ``signoff run signoff/fumarole_rob.toml``, was run again on run
+36's build, unchanged, from 11:52 to 12:24, beside run 36's revision B1
+sign-off and one release run, and passed:
+
+::
+
+   SIGNOFF PASS fumarole_rob: 31 passed; not applicable: frozen, antenna, faults
+
+Every other step passed at the first try:
+
+::
+
+   SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_commit: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_bank-b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_commit-b: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fumarole_rob-b: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS fumarole_rob-b1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Revision B1 now passes the ``record`` item too, which was not applicable
+in run 35 before its figures were recorded. The own checks of every
+revision passed: flat timing, the clock report, the layout check, the
+reset check, the Liberty check, the floorplan check, scan shift, the GDS
+repeat, the hand-off SDC check, revision B's abstracts and pin orders
+against revision A's (0 differences at every level), and revision B1's
+flat timing, reset check and scan shift. The metal change stage and the
+proof (``Verdict: EQUIVALENT (exit 0)``) ran as in run 35.
+
+Every DEF and GDS equals the working build's of runs 34 and 35, and
+revision A's DEFs equal those of runs 13 and 32 (first eight digits of
+SHA-256):
+
+============  =====================  =====================
+Level         DEF                    GDS
+============  =====================  =====================
+A rob_bank    9c7157f4               551670a5
+A rob_commit  b8cd821d               2e96e657
+A top         eb662f23               73f4742d
+B rob_bank    870b0c75               f4ae8e7e
+B rob_commit  e243369a               b3811b28
+B top         b176846c               383d7928
+B1 top        53e60d58               052d74c9
+============  =====================  =====================
+
+So run 36 has no rows of its own in the run table, and its figures are
+those of runs 34 and 35: flat timing +47.1 ps of setup at SS and +5.2 ps of
+hold at FF in revision B (revision A +17.1 ps and +4.0 ps), the top's own
+clk skew at SS 21.1 ps, the longest chain 349 flops, and the top's tree
+bound printed again:
+
+::
+
+   cts_bound: clk 1029 registers, levels 8 to 8 (at most 8), mean arrival 368.2 ps (at most 375.0), skew 11.1 ps (at most 15.0)
+
+Run 37: the release bars
+========================
+
+``signoff run --release`` ran on every level of run 36's build, each with
+its own output folder, the partitions before the tops (a top's ``levels``
+item reads its partitions' runs of run 36). The first two runs were started
+beside run 36 and were the cause of its one failure above; the later ones
+ran at most two whole sign-off runs beside run 36's, and a run would have
+been stopped had free memory fallen below 4 GB, which did not happen. Run
+times were 18 to 32 minutes:
+
+::
+
+   SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_commit: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fumarole_rob: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS rob_bank-b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_commit-b: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fumarole_rob-b: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS fumarole_rob-b1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The release bars leave nothing open at any level. The items not
+applicable are those of a plain run: no ``[frozen]`` table in revision A,
+no antenna rules in the kit, no macro in ``rob_commit``, no committed
+partition views and no project fault listed. At a release the extra
+benches with upsets do not count, so the function figures come from each
+level's own bench. They equal run 33's at every level of revisions A and
+B, since neither bench nor RTL changed; revision B1's top is new:
+
+========================  ==========  ==========  ============  ==========  ==========  ============  ============
+Figure                    rob_bank    rob_commit  fumarole_rob  rob_bank-b  rob_commit  fumarole_rob  fumarole_rob
+                                                                            -b          -b            -b1
+========================  ==========  ==========  ============  ==========  ==========  ============  ============
+lines covered             100%        100%        100%          100%        97.9%       97.4%         97.1%
+branches covered          100%        100%        100%          100%        93.0%       95.8%         95.2%
+mutants caught, of 30     30          30          29            30          26          27            26
+control mutants, of 20    20          20          20            20          19          20            20
+========================  ==========  ==========  ============  ==========  ==========  ============  ============
+
+The survivors are run 33's. In revision B's ``rob_commit`` they are the
+machine-check condition of the walk's first step (line 278 of revision B's
+``rob_retire_loop.sv``), the low half's word parity
+(``rob_commit_output.sv`` line 99), two terms of the failing slot's bank
+select (line 116) and, among the control mutants, the reset of the spare
+stage's flush (line 191). At revision B's top they are bit 0 of the
+machine check's retire count, the clock inversion at committed-map row
+59's clock gate, which is revision A's one survivor too, and
+``g_pc[3].older[7]``. Revision B1's top keeps those three and adds one:
+bit 4 of the MC_STATUS address inverted in the read select (line 169 of
+revision B1's ``rob_axi_slave.sv``). Its own bench makes no machine check,
+so MC_STATUS holds 0 wherever it is decoded; the overflow and upset runs
+of its extra bench catch it, and run 36's plain run caught 28 of 30.
+Revision A's and B's benches stay locked for this release, and revision
+B1's bench patch stays as run 35 signed it off, so no test was added; each
+survivor stays listed in the README.
+
+Release 1.2 is commit a55a25a.
 
 What was not run
 ================

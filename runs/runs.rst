@@ -470,3 +470,9 @@ so they have no rows of their own.
 Run 34 builds revision B with its spare cells and revision field, and run
 35 is revision B1, made from run 34's top by the metal change stage alone
 (record 15). Revision B1's partitions are run 34's.
+
+Run 36 is ``make signoff`` from a clean clone of release 1.2 (commit
+a55a25a), and run 37 is ``signoff run --release`` on every level of run
+36's build and on revision B1's top; both judged the layouts of runs 13,
+34 and 35, rebuilt with the same DEF checksums, so they have no rows of
+their own (record 15).

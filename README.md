@@ -16,8 +16,13 @@ for a late change in metal.** Every level of both revisions and revision
 B1's top give SIGNOFF PASS, with the lock item passed and, in revisions B
 and B1, the frozen item passed, and every own check of the three revisions
 passes (runs 34 and 35, commits 91e6c7e and 1d2f197; revision A as in
-run 32). `make signoff` from a clean clone and the release bars of release
-1.2 are recorded in `runs/15_release_1_2.rst` once run.
+run 32). Release 1.2 is commit a55a25a. `make signoff` from a clean clone
+of it (run 36, 143 minutes) rebuilt every layout of runs 32, 34 and 35 with
+the same DEF and GDS checksums. 55 of its 56 steps passed; the other,
+revision A's top sign-off, was killed out of memory when release runs were
+started beside it, and passed when run again on the same build.
+`signoff run --release` passed at every level of both revisions and at
+revision B1's top (run 37, `runs/15_release_1_2.rst`).
 Revision A's RTL was frozen at commit bfe066c. Revision B, the machine
 check of specification section 11, is built from revision A's checkout by
 the patches in `eco/revb`, inside revision A's outlines, pins and partition
@@ -90,15 +95,29 @@ revision B1; revision A's netlists, DEFs, GDS and views rebuild unchanged
   timing +5.2 ps; the bank pads the SRAM's write data beyond the flow's aim
   (run 31).
 - **Mutants that survive the bench alone.** Under the release bars the
-  extra benches with upsets do not count (run 33). In revision B's
-  `rob_commit`, four of 30 survive: the machine-check condition of the
-  walk's first step, the word parity of the low half, and two terms of the
-  failing slot's bank select; one control mutant, the reset of the spare
-  stage's flush, survives too. At revision B's top three survive: bit 0 of
-  the machine check's retire count, the clock inversion at committed-map
-  row 59's clock gate (also revision A's one survivor) and
-  `g_pc[3].older[7]`. The bench stays locked, so their better tests are
-  still to come.
+  extra benches with upsets do not count (run 37, as in run 33). In
+  revision B's `rob_commit`, four of 30 survive: the machine-check
+  condition of the walk's first step, the word parity of the low half, and
+  two terms of the failing slot's bank select; one control mutant, the
+  reset of the spare stage's flush, survives too. At revision B's top
+  three survive: bit 0 of the machine check's retire count, the clock
+  inversion at committed-map row 59's clock gate (also revision A's one
+  survivor) and `g_pc[3].older[7]`. Revision B1's top keeps those three and
+  adds bit 4 of MC_STATUS's address in the read select, which its own bench
+  cannot see since it makes no machine check (26 of 30; its extra bench
+  catches it). The benches stay locked, so their better tests are still to
+  come.
+- **Run 36's one failed step.** Revision A's top sign-off in `make
+  signoff` was killed out of memory on the 47 GB machine, with revision B's
+  top sign-off and two release runs going beside it; the same command
+  passed when run again on the same build. Give `make signoff` the machine
+  to itself.
+- **Small debts of the flow.** `read_extraction` stands in both
+  `flow/eco.tcl` and `flow/metal_eco.tcl`; it was left there so that
+  release 1.2's layouts rebuild from the scripts that made them. Once,
+  `make -j4 REV=b handoff` on a build with stale synthesis stamps ran two
+  rules on one synthesis at the same time; clean builds have not met it,
+  and its cause is not yet found.
 - **Estimates.** Read paths through the SRAMs rest on the memory's
   typical-only view. The hand-off constraints pick their reference register
   on the flow's extraction, about 3 ps from sign-off's on `rob_commit`.
@@ -107,7 +126,7 @@ revision B1; revision A's netlists, DEFs, GDS and views rebuild unchanged
 
 The table below holds each target of the specification against the
 measured figure of each revision, with the run and commit that gave it
-(records in `runs/`). Run 32 is `make signoff` of release 1.1 at commit f813712; it rebuilt revision A's layouts of run 13 with the same DEF checksums, and revision A is unchanged since. Run 34 is revision B with its spare cells and run 35 revision B1. Timing is sign-off's, at SS, 0.63 V,
+(records in `runs/`). Run 32 is `make signoff` of release 1.1 at commit f813712; it rebuilt revision A's layouts of run 13 with the same DEF checksums, and revision A is unchanged since. Run 34 is revision B with its spare cells and run 35 revision B1; run 36, `make signoff` of release 1.2 at commit a55a25a, rebuilt all three revisions with the same DEF checksums, and run 37 is its release bars. Timing is sign-off's, at SS, 0.63 V,
 100 C and at FF, with 5% OCV and 33 ps (setup) and 8 ps (hold) of
 uncertainty. Revision B1 changes the top alone and takes revision B's
 partitions as they are.
@@ -131,8 +150,8 @@ partitions as they are.
 | Power at TT | -- | 19.6, 5.0, 92.6 mW (run 32, f813712) | 19.8, 5.6, 93.9 mW (run 34, 91e6c7e) | 93.9 mW top (run 35, 1d2f197) |
 | Coverage | 90% lines and branches | 100% and 100% at every level (run 32, f813712) | bank and commit 100% and 100%, top 99.6% and 99.4% (run 34, 91e6c7e) | top 99.6% and 99.4%; own bench alone 97.1% and 95.2% (run 35, 1d2f197) |
 | Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top (run 32, f813712) | 30/30 bank, 30/30 commit, 28/30 top (run 34, 91e6c7e) | 28/30 top, 20/20 control (run 35, 1d2f197) |
-| Release bars | nothing open | PASS at every level (run 33, f813712) | PASS at every level (run 33, f813712), before the spare cells | -- |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 32, f813712) | PASS, PASS, PASS (run 34, 91e6c7e) | PASS at the top (run 35, 1d2f197) |
+| Release bars | nothing open | PASS at every level (run 37, a55a25a) | PASS at every level (run 37, a55a25a) | PASS at the top (run 37, a55a25a) |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 32, f813712; run 36, a55a25a, the top on its second try) | PASS, PASS, PASS (run 34, 91e6c7e; run 36, a55a25a) | PASS at the top (run 35, 1d2f197; run 36, a55a25a) |
 
 ## Use
 
