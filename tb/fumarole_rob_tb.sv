@@ -170,6 +170,9 @@ module fumarole_rob_tb;
 
   rob_model      model;
   string         test_name;
+  string         test_list;
+  longint        cycle_base;
+  int            tests_run;
   real           period;
   longint        cycle;
   longint        cycle_limit;
@@ -1059,7 +1062,7 @@ module fumarole_rob_tb;
   task automatic driver_cycle();
     @(negedge clk);
     cycle = model.cycle;
-    if (cycle > cycle_limit) begin
+    if (cycle > cycle_base + cycle_limit) begin
       fail("watchdog: cycle limit reached");
       finish_run();
     end
@@ -1126,6 +1129,34 @@ module fumarole_rob_tb;
   // ==========================================================================
   // Common sequences
   // ==========================================================================
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":    test_workload();
+      "fill":        test_fill();
+      "wrap":        test_wrap();
+      "resets":      test_resets();
+      "flush_late":  test_flush_late();
+      "flush_busy":  test_flush_busy();
+      "map_reset":   test_map_reset();
+      "events":      test_events();
+      "collide":     test_collide();
+      "axi":         test_axi();
+      "entries":     test_entries();
+      "cause_paths": test_cause_paths();
+      default:       fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Between two tests of one run: traffic stops, and the cycle limit of the
+  // next test and the count of retired micro-ops start from here, as the
+  // next test's core reset clears RETIRED
+  task automatic next_test();
+    quiet_knobs();
+    run(40);
+    total_retired = 0;
+    cycle_base    = cycle;
+  endtask
 
   task automatic reset_both(int cycles);
     rst_n_next   = 0;
@@ -3027,8 +3058,8 @@ module fumarole_rob_tb;
       seed = 1;
     void'($urandom(seed));
     trace = $test$plusargs("trace");
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
 
     // Reset pins fall after time 0 so that every synchronizer sees an edge
     #(period / 8.0);
@@ -3036,21 +3067,23 @@ module fumarole_rob_tb;
     aresetn        = 0;
     driver_started = 1;
 
-    case (test_name)
-      "workload":    test_workload();
-      "fill":        test_fill();
-      "wrap":        test_wrap();
-      "resets":      test_resets();
-      "flush_late":  test_flush_late();
-      "flush_busy":  test_flush_busy();
-      "map_reset":   test_map_reset();
-      "events":      test_events();
-      "collide":     test_collide();
-      "axi":         test_axi();
-      "entries":     test_entries();
-      "cause_paths": test_cause_paths();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may chain tests, as +test=fill,flush_late. Each starts from its
+    // own reset, as every test does, once the traffic of the one before has
+    // stopped, and its cycle limit counts from its start.
+    cycle_base = 0;
+    test_name  = "";
+    tests_run  = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i < test_list.len() && test_list[i] != ",") begin
+        test_name = {test_name, test_list.substr(i, i)};
+      end else begin
+        if (tests_run > 0)
+          next_test();
+        run_test(test_name);
+        tests_run++;
+        test_name = "";
+      end
+    end
     if (!armed)
       fail("checks never armed");
     finish_run();

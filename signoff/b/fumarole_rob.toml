@@ -160,21 +160,8 @@ sources.VSS = [
 # Upset runs
 # ----------------------------------------------------------------------------
 
-# The mutants check flattens the top, and if it takes the partitions' RTL
-# with it, no rob_bank_status is left for the status injectors. Only runs
-# that invert memory word bits are given here (+word_upsets).
-[[extra_bench]]
-top       = "fumarole_rob_tb"
-files     = [
-  "build/b/src/tb/rob_model.sv",
-  "build/b/src/tb/fumarole_rob_tb.sv",
-  "build/b/src/tb/rob_upset.sv",
-]
-plusargs  = [
-  "+test=upset_word",
-  "+test=upset_rate +word_upsets",
-  "+test=upset_walk +word_upsets",
-  "+test=upset_capture +word_upsets",
-  "+test=upset_random +word_upsets",
-]
-timescale = "1ns/1ps"
+# The word upset runs are runs of the level's own bench (the
+# design's last run), since the memory model serves word upsets itself. The
+# top has no status upset runs: the mutants check flattens the top, and if
+# it takes the partitions' RTL with it, no rob_bank_status is left for the
+# status injectors that the upset bench binds.

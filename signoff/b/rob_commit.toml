@@ -153,8 +153,11 @@ load_ff = 4.0
 # Upset runs
 # ----------------------------------------------------------------------------
 
-# The bank partitions keep their hierarchy at this level, so every run,
-# status upsets included, has its injectors.
+# The runs with status upsets, which need the injectors that rob_upset.sv
+# binds into the status flops. The bank partitions keep their hierarchy at
+# this level, so every run has its injectors. The word upset runs are runs
+# of the level's own bench (the design's last run), since the memory model
+# serves word upsets itself.
 [[extra_bench]]
 top       = "fumarole_rob_tb"
 files     = [
@@ -175,7 +178,6 @@ files     = [
 ]
 plusargs  = [
   "+test=upset_status",
-  "+test=upset_word",
   "+test=upset_mixed",
   "+test=upset_rate",
   "+test=upset_walk",

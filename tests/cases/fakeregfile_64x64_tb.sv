@@ -2,6 +2,32 @@
 // fakeregfile_64x64_tb.sv: unit test of the register file model
 // ============================================================================
 
+// Two instances in the hierarchy that the upset port reads, as partition
+// u_bank<p>, local banks g_bank[0] and g_bank[1]
+module fakeregfile_64x64_host (
+  input  logic        clk,
+  input  logic [5:0]  row,
+  input  logic [63:0] word,
+  input  logic        write,
+  output logic [63:0] read_word [2]
+);
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    fakeregfile_64x64 u_memory (
+      .rdata_out (read_word[bank]),
+      .raddr_in  (row),
+      .waddr_in  (row),
+      .wdata_in  (word),
+      .wmask_in  ('1),
+      .wen_in    (write),
+      .ren_in    (1'b1),
+      .wclk      (clk),
+      .rclk      (clk)
+    );
+  end
+
+endmodule
+
 module fakeregfile_64x64_tb;
 
   timeunit 1ns;
@@ -21,6 +47,19 @@ module fakeregfile_64x64_tb;
   logic [63:0]  expected;
   bit           expect_valid;
   int           errors;
+
+  logic [5:0]   host_row;
+  logic [63:0]  host_word;
+  logic         host_write;
+  logic [63:0]  host_read [2];
+
+  fakeregfile_64x64_host u_bank2 (
+    .clk       (clk),
+    .row       (host_row),
+    .word      (host_word),
+    .write     (host_write),
+    .read_word (host_read)
+  );
 
   fakeregfile_64x64 dut (
     .rdata_out (rdata_out),
@@ -99,6 +138,38 @@ module fakeregfile_64x64_tb;
       access($urandom_range(1), row, {$urandom, $urandom},
              ($urandom_range(3) == 0) ? {$urandom, $urandom} : '1,
              1, ($urandom_range(3) == 0) ? row : 6'($urandom));
+    end
+
+    // Upset port: a request for bank 5 inverts one bit of u_bank2's
+    // g_bank[1] alone, and is answered once; one for bank 7, which no
+    // instance holds, and one for bank 4 at another row change nothing
+    // else. The unnamed instance dut answers none.
+    host_row   = 6'd17;
+    host_write = 1;
+    host_word  = 64'h0123_4567_89AB_CDEF;
+    @(posedge clk);
+    #0.5;
+    host_write = 0;
+    for (int k = 0; k < 3; k++) begin
+      int answers;
+      int bank;
+      answers = fakeregfile_64x64_upset::answers;
+      bank    = k == 0 ? 5 : (k == 1 ? 7 : 4);
+      fakeregfile_64x64_upset::bank      = bank;
+      fakeregfile_64x64_upset::row       = k == 2 ? 18 : 17;
+      fakeregfile_64x64_upset::bit_index = 40;
+      -> fakeregfile_64x64_upset::request;
+      @(posedge clk);
+      @(posedge clk);
+      #0.5;
+      if (fakeregfile_64x64_upset::answers != answers + (bank == 7 ? 0 : 1)) begin
+        errors++;
+        $display("BENCH FAIL: upset of bank %0d answered %0d times", bank, fakeregfile_64x64_upset::answers - answers);
+      end
+      if (host_read[1] !== (host_word ^ (64'(1) << 40)) || host_read[0] !== host_word) begin
+        errors++;
+        $display("BENCH FAIL: after the upset of bank %0d, row 17 reads %h and %h", bank, host_read[0], host_read[1]);
+      end
     end
 
     if (errors == 0)
