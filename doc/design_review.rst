@@ -66,7 +66,7 @@ covers each. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - low
      - The commit pin list had the loop triple as a bank input and no serializing copy for the loop.
      - The specification lists every partition pin with direction and cycle.
-     - Partition pin tables in ``spec.rst``; RTL port lists match them.
+     - Partition pin tables in the Fumarole-ROB specification, section 5; RTL port lists match them.
    * - R8
      - low
      - The memory's 218 ps is a typical figure; at SS the read path is 540 to 630 ps and leaves little for revision B's word parity.

@@ -434,7 +434,8 @@ MC_* registers, 0x020 to 0x02C  read 0                      first machine check,
 retire latency                  4 cycles                    5 cycles, from the spare stage
 scan flops, bank, commit,       1,164, 1,337, 922, 72       1,301, 1,743, 1,027, 77 with the spare
 top clk, top aclk                                           flops
-spare cells                     none                        162, 133 and 296 (section 13)
+spare cells                     none                        162, 133 and 296, the top's with the
+                                                            revision field's 8 spare ties (section 13)
 longest chain                   291                         349 (run 34)
 utilization, bank and commit    51.2%, 49.5% (run 13)       56.6%, 53.7% at the floorplan, spare
                                                             cells included (run 34)

@@ -11,7 +11,7 @@ retire slice of one server core. It accepts up to eight micro-ops a cycle from
 rename, records up to twelve completions a cycle from the execution cluster,
 and retires up to eight micro-ops a cycle in program order. This document
 states what is seen at its ports and registers. The internal organization is
-described in the specification (``spec.rst``).
+described in the Fumarole-ROB specification.
 
 All sizes below are those of the build with ``ENTRIES_PER_BANK`` = 64 (a
 window of ``D`` = 512 entries). ``D`` is always ``8 * ENTRIES_PER_BANK``, and
@@ -55,7 +55,7 @@ scan_out       out    29     scan chain outputs
 =============  =====  =====  ===============================================
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. Scan
-chain bit assignment is given in ``spec.rst``.
+chain bit assignment is given in the Fumarole-ROB specification, section 6.3.
 
 2.2 Dispatch (north edge, clk)
 ------------------------------

@@ -18,8 +18,8 @@ program order, and its stop rules follow the commit conditions summarized in
 "Maximizing limited resources: a limit-based study and taxonomy of
 out-of-order commit" (Alipour et al.), section 2.1.
 
-The ports, registers and visible behaviour are specified in
-``interface.rst``. This document gives the organization, the pipeline, the
+The ports, registers and visible behaviour are specified in the
+Fumarole-ROB interface specification. This document gives the organization, the pipeline, the
 partition pins, clocking, test, floorplan and budgets.
 
 The block is implemented in ASAP7 as a hierarchy of three levels. The table
@@ -65,12 +65,15 @@ its position only from its pins.
 
 Each bank is one ``fakeregfile_64x64`` (64 words of 64 bits, one synchronous
 read port and one write port) behind the wrapper ``rob_sram_64x64``. The
-entry word format is given in ``interface.rst`` section 4.1. The read
-address is sampled at a rising edge and the word is valid in the next cycle.
-A write replaces the whole word at the rising edge (the write mask is all
-ones). The project's own model of the memory (``models/fakeregfile_64x64.sv``)
-has the pin names of the memory's LEF. When one row is read and written at
-one edge, the model returns the old word.
+entry word format is given in the interface specification, section 4.1.
+The read address is sampled at a rising edge and the word is valid in the
+next cycle. A write replaces the whole word at the rising edge (the write
+mask is all ones). The project's own model of the memory
+(``models/fakeregfile_64x64.sv``) has the pin names of the memory's LEF.
+When one row is read and written at one edge, the model returns the old
+word. The model also has an upset port for the tests of section 11.5: on
+a bench's request it inverts one bit of one word of the bank named, and
+counts its answer.
 
 3.2 Status flops
 ----------------
@@ -126,7 +129,7 @@ triple of its oldest entry, which lies at row ``head_row`` (the head's row,
 or the next row for banks below the head's bank), and returns it. The commit
 partition rotates the eight triples into slot order by ``head mod 8``, masks
 slots at and beyond the occupancy, forms the stop prefix of section 3.2 of
-``interface.rst``, and adds the retire count to the head with wrap at
+the interface specification, and adds the retire count to the head with wrap at
 ``D``. The loop crosses the channel between the partitions twice. The
 triple reduction runs in parallel with the row decode of the select, so only
 the select lies on the loop.
@@ -145,7 +148,7 @@ been cleared.
 4.3 Flush
 ---------
 
-When the loop decides a flush in cycle ``F`` (``interface.rst`` section
+When the loop decides a flush in cycle ``F`` (interface specification, section
 3.3), the commit partition stops retiring and presents the flush group
 (cause, index, PC offset) from registers in cycle ``F+2``. The top's
 redirect unit registers it at the east edge, so ``redir_valid`` is high in
@@ -200,8 +203,8 @@ read_cause       out   2x6    C3      per bank: cause field of the read
 
 Bank ``b`` (0 to 7) occupies slice ``b`` of each per-bank bus. The table
 below lists the pins other than the retire and free-list outputs, which
-are the top's ``ret_*`` and ``fl_*`` ports of ``interface.rst`` section 2.4
-with the same names and widths.
+are the top's ``ret_*`` and ``fl_*`` ports of the interface specification,
+section 2.4, with the same names and widths.
 
 ================  ====  ===== ======  =====================================
 Pin               Dir   Width Cycle   Description
@@ -719,9 +722,12 @@ Level           A           B, release 1.1        B, release 1.2        spare ce
 ==============  ==========  ====================  ====================  =============
 ``rob_bank``    17,106      24,068                24,094                162
 ``rob_commit``  11,158      14,118                14,307                133
-top             13,852      14,943                14,716                296
+top             13,852      14,943                14,716                296 [#ties]_
 block           93,434      125,333 (+34.1%)      125,399 (+34.2%)      1,077
 ==============  ==========  ====================  ====================  =============
+
+.. [#ties] The 288 spare cells of section 12.1 and the eight spare ties
+   beside the revision field's ties of section 12.2.
 
 The scan chains keep their count in revision B, with room for its flops at
 every level (section 6.3).
@@ -823,7 +829,7 @@ word is selected in C3 and held for one stage with the group.
 11.4 Capture registers
 ----------------------
 
-The registers at 0x020 to 0x02C (``interface.rst`` section 6) record the
+The registers at 0x020 to 0x02C (interface specification, section 6) record the
 first machine check: its kind, slot, bank, index and PC offset, and a count
 of all machine checks since reset. They are held in the core domain and
 take at most 128 flops, which the top's chains have room for (section 6.3).
@@ -989,8 +995,8 @@ revision. Its change is one that a finished reliability specification
 might ask for: MC_STATUS[1] becomes a sticky overflow bit, set by a machine
 check that arrives while MC_STATUS[0] is set, as FAULT_STATUS[1] is for
 faults, and cleared only by reset. The revision field reads 8'h1B, metal
-revision 1 of revision B. The registers are given in ``interface.rst``
-section 7.4.
+revision 1 of revision B. The registers are given in the interface
+specification, section 7.4.
 
 Overflow is set in the cycle after the event, in the core domain, as
 MC_COUNT is incremented. The change takes one spare flop of ``clk`` and its

@@ -41,7 +41,8 @@ top           16      296    26.7 um2   --                      --
 ============  ======  =====  =========  ======================  ====================
 
 The top's count includes the eight spare ties beside the revision field's
-ties. The table below gives revision B's placed cells of each level, taps
+ties; without them the top has the 288 spare cells and 26.4 um2 of
+specification section 12.1. The table below gives revision B's placed cells of each level, taps
 and fill left out, with and without the spare cells.
 
 ============  ====================  =======================

@@ -52,8 +52,11 @@ holds the change as nine edits of revision B's final top netlist, which
 (`runs/15_release_1_2.rst`, run 35).
 
 - Seven spare cells were used (one scan flop, two NAND2, an AND2, two OR2
-  and a NOR2) and one revision bit was flipped. No cell was added, moved or
-  removed; 18 nets were routed again.
+  and a NOR2) and one revision bit was flipped. Sign-off's frozen item
+  counts 0 base-layer changes, 1 cell added, 1 removed, 0 moved and 18
+  nets routed again: the added and removed cells are the revision bit's
+  tie pair as its netlist sees them, since bit 12 now takes the spare tie
+  beside its own (run 35).
 - The changed netlist is proved equal to revision B1's RTL
   (`make REV=b1 equiv-metal-eco`), and the bench's new run
   `+test=mc_overflow` passes on it and fails on revision B's RTL.
@@ -143,7 +146,7 @@ partitions as they are.
 | Pins and pin order | frozen | `views/` (run 32, f813712) | equal to revision A at every level (run 34, 91e6c7e) | equal to revision B (run 35, 1d2f197) |
 | Utilization at floorplan | A 51%, 49%; B about 55%, 52% | 51.2%, 49.5% (run 32, f813712) | 56.6%, 53.7% with spare cells, within 2 points (run 34, 91e6c7e) | as B |
 | Placed cells, block | B: measured size, section 10.2 | 93,434 (run 32, f813712) | 125,399, +34.2%, of them 1,077 spare cells (run 34, 91e6c7e); the estimate of about 8% was corrected, not met | as B |
-| Spare cells | every level of B | none | 162, 133 and 296 cells; 14.8, 14.1 and 26.7 um2 (run 34, 91e6c7e) | 7 used at the top (run 35, 1d2f197) |
+| Spare cells | every level of B | none | 162, 133 and 296 cells; 14.8, 14.1 and 26.7 um2 (run 34, 91e6c7e); the top's 296 and 26.7 um2 hold the revision field's 8 spare ties beside the 288 spare cells and 26.4 um2 of specification section 12.1 | 7 used at the top (run 35, 1d2f197) |
 | SLVT share | <= 35% of cells | 17.8% (run 32, f813712) | 15.5% (run 34, 91e6c7e) | as B |
 | Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 32, f813712) | 29 chains, longest 349 (run 34, 91e6c7e) | as B (run 35, 1d2f197) |
 | Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% (run 32, f813712) | 0.44%, 0.27%, 1.67% (run 34, 91e6c7e) | 1.67% top (run 35, 1d2f197) |
