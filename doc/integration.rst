@@ -400,11 +400,12 @@ tree grows past 8 levels or 375 ps of mean arrival at SS. Its partitions
 are built with half-drive logic cells to meet their utilization targets
 (56.6% and 53.7% with the spare cells), so the block has 34.2% more cells
 than revision A. Hold in ``rob_commit`` is the least margin of revision B:
-+5.1 ps at FF, and +5.2 ps in flat timing. Under the release bars of run 37
-(as in run 33) the upset runs do not count, and four mutants of
-``rob_commit``'s word parity check and machine-check walk survive its own
-bench (26 of 30 caught, against the bar of 85%), and three at the top (27
-of 30).
++5.1 ps at FF, and +5.2 ps in flat timing. Since release 1.3 the own
+bench makes the word upsets through the memory model's upset port, so its
+machine-check tests count under the release bars: ``rob_commit``'s own
+bench catches 30 of 30 mutants and the top's 29 of 30, where release 1.2's
+caught 26 and 27 (runs 37 and 41). The mutants left change no defined
+output (record 16).
 
 12 Revision B
 =============

@@ -476,3 +476,10 @@ a55a25a), and run 37 is ``signoff run --release`` on every level of run
 36's build and on revision B1's top; both judged the layouts of runs 13,
 34 and 35, rebuilt with the same DEF checksums, so they have no rows of
 their own (record 15).
+
+Runs 38 and 39 draw the mutants of every level with the benches of
+release 1.2 and of release 1.3, and run 40 is ``make signoff`` from a
+clean clone of release 1.3 (commit 506229a), with run 41 the release bars
+on its build. None of them changes a layout: run 40 rebuilt the layouts
+of runs 13, 34 and 35 with the same DEF checksums, so they have no rows of
+their own (record 16).

@@ -11,18 +11,16 @@ control and fault capture.
 
 ![Routed top level of revision A: bank partitions (blue) around the commit column, SRAMs (dark), top-level cells (orange), top-level wiring and the process-monitor keep-out (hatched)](runs/fumarole_rob_route.png)
 
-**Release 1.2: revisions A and B are signed off, and revision B is ready
-for a late change in metal.** Every level of both revisions and revision
-B1's top give SIGNOFF PASS, with the lock item passed and, in revisions B
-and B1, the frozen item passed, and every own check of the three revisions
-passes (runs 34 and 35, commits 91e6c7e and 1d2f197; revision A as in
-run 32). Release 1.2 is commit a55a25a. `make signoff` from a clean clone
-of it (run 36, 143 minutes) rebuilt every layout of runs 32, 34 and 35 with
-the same DEF and GDS checksums. 55 of its 56 steps passed; the other,
-revision A's top sign-off, was killed out of memory when release runs were
-started beside it, and passed when run again on the same build.
+**Release 1.3: revisions A and B are signed off, and every mutant that
+survived the release bars has a better test or a shown reason.** Release
+1.3 is commit 506229a. Its RTL, constraints, flow and layouts are release
+1.2's; it changes the benches, the memory model's simulation view and the
+documents. `make signoff` from a clean clone of it, alone on the machine
+(run 40, 73 minutes, 34.4 GB at its peak), passed all 56 steps and rebuilt
+every layout of release 1.2 with the same DEF and GDS checksums: every
+level of both revisions and revision B1's top give SIGNOFF PASS.
 `signoff run --release` passed at every level of both revisions and at
-revision B1's top (run 37, `runs/15_release_1_2.rst`).
+revision B1's top (run 41, `runs/16_release_1_3.rst`).
 Revision A's RTL was frozen at commit bfe066c. Revision B, the machine
 check of specification section 11, is built from revision A's checkout by
 the patches in `eco/revb`, inside revision A's outlines, pins and partition
@@ -64,12 +62,39 @@ holds the change as nine edits of revision B's final top netlist, which
   ports, pins, pin order and outline are revision B's (run 35). Setup at
   SS stays +76.1 ps and hold at FF +11.2 ps, as in revision B.
 
-### Since release 1.1
+### Since release 1.2
 
-Release 1.1 (commit f813712, runs 32 and 33, `runs/14_release_1_1.rst`)
-signed off both revisions. Release 1.2 changes revision B and adds
-revision B1; revision A's netlists, DEFs, GDS and views rebuild unchanged
-(`runs/15_release_1_2.rst`).
+Release 1.2 (commit a55a25a, runs 36 and 37, `runs/15_release_1_2.rst`)
+signed off both revisions and revision B1's top. Release 1.3 changes what
+the benches test; no layout changes (runs 38 to 41).
+
+- **Upsets in the own bench.** The memory model
+  (`models/fakeregfile_64x64.sv`) has an upset port: a bench names a bank,
+  row and bit through the model's package, and the instance that holds the
+  bank inverts the bit. The own bench thus makes the word upsets of
+  specification section 11.5 without a bind, which sign-off refuses in the
+  own bench, and they reach every netlist. Status upsets still need a bind
+  and stay in `rob_commit`'s extra bench.
+- **Chained runs.** A run may chain tests (`+test=fill,flush_late`), so
+  revision B's own bench keeps twelve runs and its twelfth is the word
+  upset run (`upset_word`, `upset_capture`, `upset_rate`, `upset_walk`,
+  `upset_random`, and in revision B1 `mc_overflow`). The tops' extra
+  benches, whose runs all moved, are gone.
+- **A better test.** `upset_word` adds every ordered pair of banks with a
+  word error and a younger mispredict or second word error, which checks
+  the flush PC's select of the older entry.
+- **Survivors out of reach.** `scripts/mutant_outputs.sh` compares every
+  defined output of the top with and without a mutant over the own runs;
+  it shows that the three mutants left change no defined output (run 39).
+- **Corrections.** The documents cite each other by title and section. The
+  top's spare count is given as the 288 cells of specification section
+  12.1 with the revision field's 8 spare ties. Drill B1's account gives
+  sign-off's frozen-item figures.
+
+### Release 1.2
+
+Release 1.2 changed revision B and added revision B1; revision A's
+netlists, DEFs, GDS and views rebuilt unchanged (`runs/15_release_1_2.rst`).
 
 - **Spare cells.** 9 groups in `rob_bank`, 7 in `rob_commit` and 16 at the
   top, 1,077 cells in the block, placed at the floorplan before the logic.
@@ -89,7 +114,7 @@ revision B1; revision A's netlists, DEFs, GDS and views rebuild unchanged
   buffers was made in a scratch copy, and no committed script rebuilds it,
   so its figures cannot be rebuilt from the repository.
 
-### Open in release 1.2
+### Open in release 1.3
 
 - **Metal changes in a partition.** The stage was drilled on the top only.
   A change in a partition, which must also write its views again, is
@@ -97,24 +122,18 @@ revision B1; revision A's netlists, DEFs, GDS and views rebuild unchanged
 - **Hold margins.** `rob_commit` keeps +5.1 ps of hold at FF and flat
   timing +5.2 ps; the bank pads the SRAM's write data beyond the flow's aim
   (run 31).
-- **Mutants that survive the bench alone.** Under the release bars the
-  extra benches with upsets do not count (run 37, as in run 33). In
-  revision B's `rob_commit`, four of 30 survive: the machine-check
-  condition of the walk's first step, the word parity of the low half, and
-  two terms of the failing slot's bank select; one control mutant, the
-  reset of the spare stage's flush, survives too. At revision B's top
-  three survive: bit 0 of the machine check's retire count, the clock
-  inversion at committed-map row 59's clock gate (also revision A's one
-  survivor) and `g_pc[3].older[7]`. Revision B1's top keeps those three and
-  adds bit 4 of MC_STATUS's address in the read select, which its own bench
-  cannot see since it makes no machine check (26 of 30; its extra bench
-  catches it). The benches stay locked, so their better tests are still to
-  come.
-- **Run 36's one failed step.** Revision A's top sign-off in `make
-  signoff` was killed out of memory on the 47 GB machine, with revision B's
-  top sign-off and two release runs going beside it; the same command
-  passed when run again on the same build. Give `make signoff` the machine
-  to itself.
+- **Mutants out of any test's reach.** Three survivors are left, each
+  shown by a run over the own bench's stimulus and a reason, not proved
+  (run 39): the clock inversion at committed-map row 59's clock gate (every
+  top, default draw), the lost reset of the spare stage's flush
+  (`rob_commit` of revision B, a control mutant) and, in the probe draw,
+  the inversion of a bank memory's write clock (both revisions'
+  `rob_bank`).
+- **Status upsets.** They are still injected by a bind, in `rob_commit`'s
+  extra bench alone, and do not count at a release; no survivor needs them.
+- **Memory.** Give `make signoff` the machine to itself: in release 1.2's
+  run 36 revision A's top sign-off was killed out of memory when release
+  runs were started beside it. Release 1.3's run 40, alone, peaked at 34.4 GB.
 - **Small debts of the flow.** `read_extraction` stands in both
   `flow/eco.tcl` and `flow/metal_eco.tcl`; it was left there so that
   release 1.2's layouts rebuild from the scripts that made them. Once,
@@ -129,7 +148,7 @@ revision B1; revision A's netlists, DEFs, GDS and views rebuild unchanged
 
 The table below holds each target of the specification against the
 measured figure of each revision, with the run and commit that gave it
-(records in `runs/`). Run 32 is `make signoff` of release 1.1 at commit f813712; it rebuilt revision A's layouts of run 13 with the same DEF checksums, and revision A is unchanged since. Run 34 is revision B with its spare cells and run 35 revision B1; run 36, `make signoff` of release 1.2 at commit a55a25a, rebuilt all three revisions with the same DEF checksums, and run 37 is its release bars. Timing is sign-off's, at SS, 0.63 V,
+(records in `runs/`). Run 32 is `make signoff` of release 1.1 at commit f813712; it rebuilt revision A's layouts of run 13 with the same DEF checksums, and revision A is unchanged since. Run 34 is revision B with its spare cells and run 35 revision B1; run 36, `make signoff` of release 1.2 at commit a55a25a, rebuilt all three revisions with the same DEF checksums, and run 37 is its release bars. Run 40 is `make signoff` of release 1.3 at commit 506229a, which rebuilt them again with the same checksums, and run 41 its release bars. Timing is sign-off's, at SS, 0.63 V,
 100 C and at FF, with 5% OCV and 33 ps (setup) and 8 ps (hold) of
 uncertainty. Revision B1 changes the top alone and takes revision B's
 partitions as they are.
@@ -151,10 +170,10 @@ partitions as they are.
 | Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 32, f813712) | 29 chains, longest 349 (run 34, 91e6c7e) | as B (run 35, 1d2f197) |
 | Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% (run 32, f813712) | 0.44%, 0.27%, 1.67% (run 34, 91e6c7e) | 1.67% top (run 35, 1d2f197) |
 | Power at TT | -- | 19.6, 5.0, 92.6 mW (run 32, f813712) | 19.8, 5.6, 93.9 mW (run 34, 91e6c7e) | 93.9 mW top (run 35, 1d2f197) |
-| Coverage | 90% lines and branches | 100% and 100% at every level (run 32, f813712) | bank and commit 100% and 100%, top 99.6% and 99.4% (run 34, 91e6c7e) | top 99.6% and 99.4%; own bench alone 97.1% and 95.2% (run 35, 1d2f197) |
-| Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top (run 32, f813712) | 30/30 bank, 30/30 commit, 28/30 top (run 34, 91e6c7e) | 28/30 top, 20/20 control (run 35, 1d2f197) |
-| Release bars | nothing open | PASS at every level (run 37, a55a25a) | PASS at every level (run 37, a55a25a) | PASS at the top (run 37, a55a25a) |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 32, f813712; run 36, a55a25a, the top on its second try) | PASS, PASS, PASS (run 34, 91e6c7e; run 36, a55a25a) | PASS at the top (run 35, 1d2f197; run 36, a55a25a) |
+| Coverage | 90% lines and branches | 100% and 100% at every level (run 41, 506229a) | bank and commit 100% and 100%, top 99.6% and 99.4%; own bench alone: commit 98.9% and 98.2%, top 99.6% and 99.4% (run 41, 506229a) | top 99.6% and 99.4%, all by its own bench (run 41, 506229a) |
+| Mutants | 26 of 30, 14 of 20 control | release bars (own bench alone): 30/30 bank, 30/30 commit, 29/30 top, 20/20 control each (run 41, 506229a); plain run: the same (run 40) | release bars: 30/30 bank, 30/30 commit with 19/20 control, 29/30 top (run 41, 506229a), against 26/30 commit and 27/30 top at release 1.2 (run 37); plain run with the extra bench: 30/30 commit with 19/20 control, 29/30 top (run 40) | release bars: 29/30 top (run 41, 506229a), against 26/30 at release 1.2 (run 37); plain run: the same, 29/30 (run 40) |
+| Release bars | nothing open | PASS at every level (run 41, 506229a; run 37, a55a25a) | PASS at every level (run 41, 506229a; run 37, a55a25a) | PASS at the top (run 41, 506229a; run 37, a55a25a) |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 40, 506229a; run 36, a55a25a) | PASS, PASS, PASS (run 40, 506229a; run 34, 91e6c7e) | PASS at the top (run 40, 506229a; run 35, 1d2f197) |
 
 ## Use
 
@@ -176,6 +195,7 @@ docutils. The build folder `build/` may be a link to a cache folder.
 | `make liberty-check`, `make compare-revisions` | the top's Liberty against flat timing; revision B's abstracts and pin orders against revision A's |
 | `make handoff-sdc-check`, `make gds-repeat-LEVEL` | the stand-alone SDC against the project's constraints; a second stream of a level's DEF against its GDS |
 | `make synth`, `make equiv`, `make pin-order`, `make area-table` | synthesis, equivalence with the RTL, pin order, revision B's area by function |
+| `scripts/mutant_outputs.sh RUN_DIR MUTANT TB_DIR RUNS` | whether a mutant of a sign-off run changes any defined output of the top over the given bench runs, from three seeds |
 
 ## Contents
 
