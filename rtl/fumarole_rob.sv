@@ -111,6 +111,7 @@ module fumarole_rob
   logic [PTR_W-1:0]                     status_occupancy;
   logic                                 status_empty;
   logic                                 status_full;
+  logic                                 status_walk;
   logic                                 capture_enable;
   logic                                 clear_toggle;
   logic                                 fault_valid;
@@ -148,6 +149,7 @@ module fumarole_rob
     .disp_index       (disp_index),
     .walk_next        (walk_next),
     .walk_last        (walk_last),
+    .walk_active      (walk_active),
     .alloc_valid      (alloc_valid),
     .alloc_row        (alloc_row),
     .alloc_word       (alloc_word),
@@ -155,7 +157,8 @@ module fumarole_rob
     .commit_tail      (commit_tail),
     .status_occupancy (status_occupancy),
     .status_empty     (status_empty),
-    .status_full      (status_full)
+    .status_full      (status_full),
+    .status_walk      (status_walk)
   );
 
   // Writeback stage
@@ -362,7 +365,7 @@ module fumarole_rob
     .status_occupancy (status_occupancy),
     .status_empty     (status_empty),
     .status_full      (status_full),
-    .status_walk      (walk_active),
+    .status_walk      (status_walk),
     .fault_valid      (fault_valid),
     .fault_overflow   (fault_overflow),
     .fault_cause      (fault_cause),

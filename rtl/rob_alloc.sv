@@ -18,6 +18,7 @@ module rob_alloc
   // Flush walk
   input  logic                          walk_next,
   input  logic                          walk_last,
+  input  logic                          walk_active,
 
   // Banks, in bank order
   output logic [NUM_BANKS-1:0]          alloc_valid,
@@ -31,7 +32,8 @@ module rob_alloc
   // Status register fields
   output logic [PTR_W-1:0]              status_occupancy,
   output logic                          status_empty,
-  output logic                          status_full
+  output logic                          status_full,
+  output logic                          status_walk
 );
 
   localparam int                 BANK_W     = 3;
@@ -154,15 +156,19 @@ module rob_alloc
   end
 
   // Status register fields
+  // The walk bit is registered with the occupancy, so that every field of
+  // one STATUS read comes from the same cycle.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       status_occupancy <= '0;
       status_empty     <= 1'b1;
       status_full      <= 1'b0;
+      status_walk      <= 1'b0;
     end else begin
       status_occupancy <= occupancy;
       status_empty     <= occupancy == '0;
       status_full      <= ~fits[0];
+      status_walk      <= walk_active;
     end
   end
 
