@@ -170,10 +170,10 @@ No port of a domain accepts a transfer or presents a response from the
 cycle in which its reset pin falls until the release. If ``e1`` is the
 first rising edge at which the reset pin is high, the ready outputs are
 high from edge ``e2`` and the first transfer can take place at ``e3``. The
-clock must run through the release, because the logic behind the
-synchronizer resets synchronously. The release may be asynchronous. In
-shift mode ``scan_mode`` holds the synchronizers' clears off, and the reset
-pins reach no register.
+clocks may stop while a reset is held, and must run through its release,
+because the logic behind the synchronizer resets synchronously. The release
+may be asynchronous. In shift mode ``scan_mode`` holds the synchronizers'
+clears off, and the reset pins reach no register.
 
 6 Port budgets
 ==============

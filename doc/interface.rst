@@ -165,6 +165,9 @@ redir_index       out    9      entry index of the mispredicted branch or
 redir_pc_offset   out    29     PC offset field of that entry
 ================  =====  =====  ============================================
 
+``redir_cause``, ``redir_index`` and ``redir_pc_offset`` are not defined
+while ``redir_valid`` is low.
+
 2.6 AXI4-Lite (south edge, aclk)
 --------------------------------
 
@@ -196,7 +199,8 @@ axi_rresp      out    2      read response (OKAY 0, SLVERR 2)
 
 The slave takes one write at a time. It accepts a write at an edge where
 ``axi_awvalid`` and ``axi_wvalid`` are both high and no write response is
-pending. ``axi_awready`` and ``axi_wready`` are then high together in that
+pending. A response that transfers at an edge is still pending at that
+edge. ``axi_awready`` and ``axi_wready`` are then high together in that
 cycle, and low in every other cycle. The register is written at that edge,
 and ``axi_bvalid`` is high from the next cycle until the edge at which
 ``axi_bready`` is high.
@@ -308,6 +312,7 @@ a writeback for a flushed micro-op          no effect up to cycle ``R+8``
                                             (section 3.3)
 a writeback to an entry that is not         no effect on any later micro-op
 allocated
+a writeback whose index is ``D`` or above   no effect
 a dispatch group in the cycle of a flush    every group transferred up to
                                             cycle ``R-1`` is flushed;
                                             ``disp_ready`` is low from
@@ -375,7 +380,9 @@ other         0        reserved; treated as normal completion
 6'h30-6'h3F   1        reserved for the block's machine checks (revision
                        B uses 6'h30 word parity and 6'h31 status parity);
                        the execution cluster must not use them
-6'h00, 6'h01  1        treated as an exception with that cause
+6'h00, 6'h01  1        treated as an exception with that cause; the
+                       execution cluster must not send 6'h01 with fault 1,
+                       because its redirect equals a mispredict's
 ============  =======  ====================================================
 
 5 Resets
@@ -394,6 +401,9 @@ rst_n     Empties the buffer (head and tail to 0), clears the committed map
           ``ret_restore``, ``fl_valid`` and ``redir_valid`` are low from the
           cycle in which ``rst_n`` falls. Writebacks are ignored. The AXI
           slave keeps running and reads the core registers' reset values.
+          A core register read at the first ``clk`` edge after ``rst_n``
+          falls may show its value from before the reset, RETIRED then
+          counting a group that the reset kept off the retire ports.
 aresetn   Ends any AXI transfer in progress: ``axi_awready``,
           ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid``
           are low from the cycle in which ``aresetn`` falls, and a pending
@@ -429,7 +439,8 @@ Offset   Name          Access  Dom.  Fields
                                      [18] walk in progress
 0x00C    SCRATCH       RW      aclk  [31:0] free for software, reset 0
 0x010    FAULT_STATUS  RW1C    core  [0] valid, [1] overflow; writing 1 to
-                                     bit 0 clears both
+                                     bit 0 clears both, and bit 1 ignores
+                                     writes
 0x014    FAULT_INFO    RO      core  [5:0] cause, [24:16] index
 0x018    FAULT_PC      RO      core  [28:0] pc_offset
 0x01C    RETIRED       RO      core  micro-ops retired since reset,
@@ -444,16 +455,21 @@ Fault capture records a flush caused by an entry with a fault (not a
 mispredict). When FAULT_STATUS.valid is 0 and CTRL.capture_enable is 1, the
 entry's cause, index and PC offset are written to FAULT_INFO and FAULT_PC and
 valid is set. When valid is already 1, FAULT_INFO and FAULT_PC keep the first
-event and overflow is set, whatever capture_enable is. Each AXI write of 1 to
-FAULT_STATUS bit 0 clears valid and overflow exactly once, no later than
-four ``clk`` cycles after the write transfer. FAULT_INFO and FAULT_PC keep
-their values through a clear. When a clear meets a capture, the new event
-is captured, valid is 1 and overflow is 0.
-FAULT_* reflects a flush no later than cycle ``R+2``.
+event and overflow is set, whatever capture_enable is. A CTRL write applies
+to every fault flush whose cycle ``R`` comes after the write transfer. Each
+AXI write of 1 to FAULT_STATUS bit 0 clears valid and overflow exactly once.
+A clear takes effect at the end of the ``clk`` cycle after its write
+transfer, so it removes the flushes whose cycle ``R`` is not after the
+transfer and never a later one. FAULT_INFO and FAULT_PC keep their values
+through a clear. When a clear meets a capture, the new event is captured,
+valid is 1 and overflow is 0.
+FAULT_* reflects a flush from cycle ``R+1``.
 
 STATUS.occupancy counts entries transferred and not yet retired or flushed.
-Flushed entries leave it at the end of the walk, so it reads 0 from cycle
-``R+8`` on after a flush, until the next transfer.
+A transferred group enters it, and a retired group leaves it, at most two
+cycles after the transfer or after the retire ports show the retire, and
+never earlier. Flushed entries leave it at the end of the walk, so it reads
+0 from cycle ``R+8`` on after a flush, until the next transfer.
 RETIRED counts micro-ops retired on the retire ports, walk cycles excluded.
 A core register read through AXI shows its value at most three ``clk``
 cycles before the read transfer.
@@ -510,7 +526,8 @@ groups that follow it are squashed. Where one group holds both kinds of
 error, the error of the older slot is reported. The map walk after a
 machine check drives the map of every retire up to the last retired slot.
 The execution cluster must never send cause 6'h30 to 6'h3F on a writeback;
-a fault with such a cause would be counted as a machine check.
+a fault with cause 6'h30 or 6'h31 would be counted as a machine check, and
+one with 6'h32 to 6'h3F is treated as an exception.
 
 7.3 Machine-check registers
 ---------------------------
@@ -532,8 +549,8 @@ Offset   Name          Fields
 =======  ============  ====================================================
 
 MC_STATUS, MC_INFO and MC_PC keep the first event until ``rst_n``, and
-MC_COUNT counts every later one too. Each reflects a machine check no later
-than cycle ``R+2``, as FAULT_* does.
+MC_COUNT counts every later one too. Each reflects a machine check from
+cycle ``R+1``, as FAULT_* does.
 
 7.4 Metal revisions
 -------------------

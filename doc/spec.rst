@@ -282,10 +282,10 @@ Clock gates are ICG cells behind the wrapper ``rob_clock_gate``, with the
 test enable on ``scan_en``. The status flops of each entry, each row of the
 committed map and the dispatch registers are gated.
 
-All flops except the synchronizers and revision B's spare flops (section
-12.1) are scan flops, stitched after placement into chains of at most 400
-flops. Each chain stays within one level and one clock domain. The table below gives the chains of each level and the bits of
-the top's ``scan_in`` and ``scan_out`` that serve them.
+All flops except the synchronizers are scan flops, stitched after
+placement into chains of at most 400 flops. Each chain stays within one
+level and one clock domain. The table below gives the chains of each level
+and the bits of the top's ``scan_in`` and ``scan_out`` that serve them.
 
 ============  ======  ===============  =====================================
 Level         Chains  Top scan bits    Clock
