@@ -62,7 +62,7 @@
       "+test=collide",
       "+test=axi",
       "+test=entries",
-      "+test=flush_busy",
+      "+test=flush_busy,status_walk",
       "+test=map_reset",
       "+test=cause_paths"
     ],

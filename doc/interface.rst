@@ -471,8 +471,8 @@ cycles after the transfer or after the retire ports show the retire, and
 never earlier. Flushed entries leave it at the end of the walk, so it reads
 0 from cycle ``R+8`` on after a flush, until the next transfer.
 RETIRED counts micro-ops retired on the retire ports, walk cycles excluded.
-A core register read through AXI shows its value at most three ``clk``
-cycles before the read transfer.
+A core register read through AXI shows every field of the register as it
+stood in one ``clk`` cycle, at most three cycles before the read transfer.
 
 7 Revision B
 ============

@@ -1138,6 +1138,7 @@ module fumarole_rob_tb;
       "resets":      test_resets();
       "flush_late":  test_flush_late();
       "flush_busy":  test_flush_busy();
+      "status_walk": test_status_walk();
       "map_reset":   test_map_reset();
       "events":      test_events();
       "collide":     test_collide();
@@ -1975,6 +1976,160 @@ module fumarole_rob_tb;
         fail($sformatf("no round whose last group before R was taken at F%s%0d", o < 0 ? "-" : "+", o < 0 ? -o : o));
     if (dropped == 0)
       fail("no completion of a flushed entry was dropped");
+  endtask
+
+  // ==========================================================================
+  // Run: STATUS reads around a flush walk
+  // ==========================================================================
+
+  // Three groups wait incomplete until a fault at the head flushes them.
+  // Each round reads STATUS once, with the read address transferred at one
+  // aclk edge from R-4 to R+10. The edge moves by one cycle a round, so R
+  // falls on both parities of the aclk edges. Every field of a read must
+  // come from one and the same cycle from T-3 to T, where T is the cycle
+  // of the read address transfer.
+  localparam int STATUS_HELD  = 3 * WIDTH;
+  localparam int STATUS_FIRST = -4;
+  localparam int STATUS_LAST  = 10;
+  localparam int STATUS_AGE   = 3;
+
+  function automatic logic [31:0] status_word(int occupancy, bit walk);
+    logic [31:0] value;
+    value      = '0;
+    value[9:0] = 10'(occupancy);
+    value[16]  = occupancy == 0;
+    value[17]  = DEPTH_TB - occupancy < WIDTH;
+    value[18]  = walk;
+    return value;
+  endfunction
+
+  // STATUS in cycle c: the held entries until the walk ends, empty from R+8
+  function automatic logic [31:0] status_in_cycle(longint c, longint redirect);
+    if (c < redirect)
+      return status_word(STATUS_HELD, 0);
+    if (c < redirect + WALK_CYCLES)
+      return status_word(STATUS_HELD, 1);
+    return status_word(0, 0);
+  endfunction
+
+  function automatic string from_redirect(longint offset);
+    return $sformatf("R%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  task automatic test_status_walk();
+    group_t       group;
+    logic [31:0]  data;
+    logic [1:0]   response;
+    logic [31:0]  value;
+    logic [31:0]  legal [$];
+    bit           found;
+    longint       head;
+    longint       writeback;
+    longint       planned;
+    longint       redirect;
+    longint       transfer;
+    longint       offset;
+    int           latency;
+    int           flushes;
+    int           waited;
+    int           reads [STATUS_LAST - STATUS_FIRST + 1];
+
+    cycle_limit = 3000;
+    quiet_knobs();
+    noise_pct   = 40;
+    bready_pct  = 100;
+    rready_pct  = 100;
+    reset_both(5);
+    reads   = '{default: 0};
+    latency = 0;
+
+    // Round 0 reads nothing and measures the cycles from writeback to R
+    for (int round = 0; round <= STATUS_LAST - STATUS_FIRST + 1; round++) begin
+      wait_empty(200);
+
+      // Three groups, none completed
+      head = bench_tail;
+      for (int g = 0; g < STATUS_HELD / WIDTH; g++) begin
+        group       = normal_group(WIDTH, 2, 4);
+        group.delay = {WIDTH{16'(HOLD)}};
+        disp_queue.push_back(group);
+      end
+      waited = 0;
+      while ((disp_queue.size() > 0 || disp_presenting) && waited < 100) begin
+        run_cycle();
+        waited++;
+      end
+      run(6);
+      if (model.tail - model.head != STATUS_HELD)
+        fail($sformatf("round %0d: %0d entries in flight, expected %0d", round, model.tail - model.head,
+                       STATUS_HELD));
+
+      // Fault at the head, with the read address planned for an aclk edge at R+offset
+      offset    = STATUS_FIRST + round - 1;
+      writeback = cycle + 8;
+      if (round > 0 && (writeback + latency + offset) % 2 != 0)
+        writeback++;
+      planned = writeback + latency + offset;
+      flushes = flush_count;
+      direct_wb(writeback, 0, int'(head % DEPTH_TB), status_of(6'h05, 1));
+      if (round > 0) begin
+        while (cycle < planned - 2)
+          run_cycle();
+        wait_read(axi_read(REG_STATUS), data, response);
+      end
+      waited = 0;
+      while (flush_count == flushes && waited < 100) begin
+        run_cycle();
+        waited++;
+      end
+      if (flush_count == flushes) begin
+        fail($sformatf("round %0d: no redirect after the fault at the head", round));
+        break;
+      end
+      redirect = walk_start;
+      if (flush_first != head || flush_tail - flush_first != STATUS_HELD)
+        fail($sformatf("round %0d: flush of positions %0d to %0d, expected %0d to %0d", round, flush_first,
+                       flush_tail - 1, head, head + STATUS_HELD - 1));
+      if (round == 0) begin
+        latency = int'(redirect - writeback);
+        continue;
+      end
+      if (redirect != writeback + latency)
+        fail($sformatf("round %0d: R %0d cycles after the writeback, %0d in round 0", round,
+                       redirect - writeback, latency));
+
+      // Read address transfer T against R
+      transfer = last_ar_fire_cycle;
+      offset   = transfer - redirect;
+      if (transfer != planned)
+        fail($sformatf("round %0d: STATUS read address transferred at cycle %0d, planned %0d", round, transfer,
+                       planned));
+      if (offset >= STATUS_FIRST && offset <= STATUS_LAST)
+        reads[offset - STATUS_FIRST]++;
+
+      // STATUS of each cycle from T-3 to T
+      legal.delete();
+      for (longint c = transfer - STATUS_AGE; c <= transfer; c++) begin
+        value = status_in_cycle(c, redirect);
+        if (legal.size() == 0 || legal[legal.size() - 1] !== value)
+          legal.push_back(value);
+      end
+      found = 0;
+      foreach (legal[i])
+        if (data === legal[i])
+          found = 1;
+      if (response !== 2'b00 || !found)
+        fail($sformatf("STATUS %h (response %0d) read at %s, cycle %0d with R at %0d, expected one of %p", data,
+                       response, from_redirect(offset), transfer, redirect, legal));
+      $display("status_walk: read at %s returned %h", from_redirect(offset), data);
+    end
+
+    wait_empty(200);
+    for (int o = STATUS_FIRST; o <= STATUS_LAST; o++)
+      if (reads[o - STATUS_FIRST] == 0)
+        fail($sformatf("no STATUS read transferred at %s", from_redirect(o)));
+    $display("status_walk: R %0d cycles after the fault's writeback, %0d reads from %s to %s", latency,
+             STATUS_LAST - STATUS_FIRST + 1, from_redirect(STATUS_FIRST), from_redirect(STATUS_LAST));
   endtask
 
   // ==========================================================================

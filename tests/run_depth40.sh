@@ -8,7 +8,7 @@ set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/depth40}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-runs="workload fill wrap resets flush_late events collide axi entries flush_busy map_reset cause_paths"
+runs="workload fill wrap resets flush_late events collide axi entries flush_busy,status_walk map_reset cause_paths"
 
 # The clock gate wrapper instantiates an ASAP7 cell, whose model comes from the platform
 if [ ! -f "$cells" ]; then
