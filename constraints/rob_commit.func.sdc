@@ -86,8 +86,9 @@ set_output_delay {*}$core -max 800 [get_ports head]
 set_output_delay {*}$core -min 0   [get_ports head]
 
 # Retire and free list
-# The top's port budget of 500 ps plus 60 ps of north-strip wire and port
-# buffer, so the top adds no logic.
+# The top's port budget of 500 ps plus 60 ps for the north-strip wire, the
+# port buffer and, on ret_valid, ret_restore and fl_valid, the top's AND
+# with the synchronized core reset.
 set_output_delay {*}$core -max 560 [get_ports ret_*]
 set_output_delay {*}$core -min 0   [get_ports ret_*]
 set_output_delay {*}$core -max 560 [get_ports fl_*]
