@@ -53,6 +53,17 @@ set scan_enable_fanout  64
 set setup_margin        15
 set hold_margin         20
 
+# Root at the clk pin
+# The top's registers are balanced against the partitions' flops, which lie
+# 150 to 200 ps behind their clock pins at SS, so the time at which the
+# trunk reaches those pins sets the depth of the whole tree. Left alone, the
+# builder roots the tree on the port's driver, up to 71 um from the pin, and
+# takes BUFx4 cells into the trunk. The tree's depth then moves by up to
+# 90 ps from one placement to the next, and the reset inputs miss recovery.
+# A root buffer at the pin and a trunk of BUFx12 alone hold it.
+set cts_pin_roots       {clk}
+set cts_tree_buffer     BUFx12_ASAP7_75t_L
+
 # Routing stage
 # Detailed routing starts only within these misses at global route, and
 # stops with violations left after the time limit, in seconds. The top's

@@ -9,17 +9,6 @@
 # ahead of it at SS. One more delay buffer would put aclk 12 ps behind it.
 set clock_delay_lead    25
 
-# The top's own registers are balanced against the partitions' flops, which
-# lie 150 to 200 ps behind their clock pins at SS, so the time at which the
-# trunk reaches those pins sets the depth of the whole tree. The builder
-# placed its root 71 um from the clk pin in run 17 and 45 um in run 20, on
-# the port's driver, and took a BUFx4 into the trunk in run 17. The bank
-# pins then saw the clock at 204 and 163 ps, and the top's registers at 434
-# and 380 ps. With a root at the pin and a trunk of BUFx12 alone, the bank
-# pins see it at 154 to 162 ps on the placements of both runs.
-set cts_pin_roots       {clk}
-set cts_tree_buffer     BUFx12_ASAP7_75t_L
-
 # Tree bound
 # The planned tree has two root buffers at the pin, the banks' clock pins
 # at level 3, the commit partition's at 4 and the top's registers at 7 or 8,
