@@ -265,7 +265,8 @@ $(PNR_DIR)/%/pin_order.csv: $(PNR_DIR)/%/5_final.def scripts/pin_order.py
 
 # The change stage edits revision B's routed top on its spare cells, with
 # revision B's partitions, and writes revision B1's database, DEF, netlist
-# and GDS. Its edits name revision B's final nets.
+# and GDS. Its edits name the final nets of release 1.3's revision B top,
+# so it runs at commit 506229a and stays out of make signoff and CI.
 ifeq ($(REV),b)
 ECO_DIR   := build/b1/pnr/fumarole_rob
 ECO_EDITS := eco/revb1/edits.tcl

@@ -7,8 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Arguments
-# Revisions to run, a then b by default; revision B1, the metal change of
-# revision B's top, follows revision B. With --checks-only the layouts,
+# Revisions to run, a then b by default. With --checks-only the layouts,
 # views and sign-off runs are taken as they stand and only the own checks
 # run.
 checks_only=0
@@ -100,7 +99,9 @@ judge_revision() {
 
 # Revision B1: sources, synthesis of its RTL, the metal change of revision
 # B's top, its proof against the RTL, sign-off and the own checks of the
-# top, with revision B's partitions
+# top, with revision B's partitions. The change's edits name the nets of
+# release 1.3's revision B top, so this runs at commit 506229a only and is
+# not part of the default run.
 judge_metal_revision() {
   if [[ $checks_only -eq 0 ]]; then
     step b1 block revb1-source make revb1-source
@@ -128,7 +129,7 @@ if [[ $checks_only -eq 1 ]]; then
 elif [[ "${revisions[*]}" == "a b" ]]; then
   build_revision a
   judge_revision a &
-  (build_revision b && judge_revision b && judge_metal_revision) &
+  (build_revision b && judge_revision b) &
   wait
 else
   for revision in "${revisions[@]}"; do
