@@ -23,7 +23,7 @@ gds   = "build/b/pnr/fumarole_rob/5_final.gds"
 [frozen]
 start  = "build/pnr/fumarole_rob/5_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*", "aclk_*", "axi_*", "clkbuf_*", "disp_*", "fl_*", "hold*", "load_*", "max_*",
+except = ["_*", "aclk_*", "aresetn_*", "axi_*", "clkbuf_*", "disp_*", "fl_*", "hold*", "load_*", "max_*",
           "rebuffer*", "remap*", "ret_*", "scan_*", "wb_*", "u_alloc*", "u_axi*", "u_core*", "u_fault*",
           "u_redirect*", "u_writeback*", "u_bank0_*", "u_bank1_*", "u_bank2_*", "u_bank3_*"]
 reason = "the integrators' abstract of revision A stays valid for revision B, and the partitions keep their places; the top's own cells (synthesized, port, clock, hold and repair buffers and fill), whose names all lie outside the five partition instances u_bank0 to u_bank3 and u_commit, are placed again around them"
