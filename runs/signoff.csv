@@ -2,35 +2,35 @@ name,figure,value
 fumarole_rob,bench_cycles,8345
 fumarole_rob,bench_retire_latency_cycles,4
 fumarole_rob,bench_retire_per_kcycle,8000
-fumarole_rob,cell_area_um2,1576.2
+fumarole_rob,cell_area_um2,1632.54
 fumarole_rob,core_area_um2,44699.5
 fumarole_rob,die_area_um2,45331.8
 fumarole_rob,excepted_endpoints,8
 fumarole_rob,exceptions,6
-fumarole_rob,hold_slack_ns,0.014012
+fumarole_rob,hold_slack_ns,0.016877
 fumarole_rob,max_delays_ns,0.5
 fumarole_rob,period_ns,1.111
-fumarole_rob,power_mw,92.5697
-fumarole_rob,setup_slack_ns,0.056016
-fumarole_rob,synth_cells,4044
-fumarole_rob,timed_endpoints,8972
-fumarole_rob,wire_length_um,277465
+fumarole_rob,power_mw,93.0185
+fumarole_rob,setup_slack_ns,0.053963
+fumarole_rob,synth_cells,4041
+fumarole_rob,timed_endpoints,8976
+fumarole_rob,wire_length_um,279196
 fumarole_rob-b,bench_cycles,8349
 fumarole_rob-b,bench_retire_latency_cycles,5
 fumarole_rob-b,bench_retire_per_kcycle,8000
-fumarole_rob-b,cell_area_um2,1719.77
+fumarole_rob-b,cell_area_um2,1817.43
 fumarole_rob-b,core_area_um2,44699.5
 fumarole_rob-b,die_area_um2,45331.8
 fumarole_rob-b,excepted_endpoints,8
 fumarole_rob-b,exceptions,6
-fumarole_rob-b,hold_slack_ns,0.011212
+fumarole_rob-b,hold_slack_ns,0.009663
 fumarole_rob-b,max_delays_ns,0.5
 fumarole_rob-b,period_ns,1.111
-fumarole_rob-b,power_mw,93.8712
-fumarole_rob-b,setup_slack_ns,0.076062
+fumarole_rob-b,power_mw,94.4016
+fumarole_rob-b,setup_slack_ns,0.082627
 fumarole_rob-b,synth_cells,4691
-fumarole_rob-b,timed_endpoints,9476
-fumarole_rob-b,wire_length_um,285241
+fumarole_rob-b,timed_endpoints,9480
+fumarole_rob-b,wire_length_um,286545
 fumarole_rob-b1,bench_cycles,8349
 fumarole_rob-b1,bench_retire_latency_cycles,5
 fumarole_rob-b1,bench_retire_per_kcycle,8000
