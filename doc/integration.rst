@@ -17,15 +17,13 @@ blocks themselves, and the core connects only to the top level. The ports,
 registers and behaviour are specified in the Fumarole-ROB interface
 specification, and the organization, floorplan and budgets in the
 Fumarole-ROB specification. Each figure below names the run that produced
-it, as numbered in the run records in ``runs/``. Revision A is signed off:
-it passed sign-off at all three levels in run 10, in run 11, a rebuild from
-a clean checkout, and in run 13 with the locked outlines, and its own checks
-pass. Revision B (section 12), with the spare cells of section 13, is
-signed off at release 1.2: its three levels passed the sign-off command
-with the frozen item in run 34 and again in run 36, a ``make signoff`` from
-a clean checkout that also passed every own check, and the release bars at
-every level in run 37. Revision B1, a drill of a metal-only change of
-revision B's top (section 13), is not a delivered revision.
+it, as numbered in the run records in ``runs/``. Revisions A and B are
+signed off: every level of each passed the sign-off command, revision B's
+with its frozen item, in run 43 and again in run 44, a ``make signoff``
+from a clean checkout that also passed every own check. Revision B
+(section 12) carries the spare cells of section 13. Revision B1, a drill of
+a metal-only change of release 1.3's revision B top (section 13), is not a
+delivered revision.
 
 2 Hand-off views
 ================
@@ -316,7 +314,7 @@ and the package is outside the 3% limit. A core whose bumps lie elsewhere,
 or further apart, must repeat the analysis.
 
 The limit of 3% per rail (21 mV at 0.7 V) is shared out between the levels,
-because their drops add. Sign-off in run 10 gave the figures below at TT,
+because their drops add. Sign-off in run 43 gave the figures below at TT,
 with the activity of the testbench's sustained workload
 (``+test=workload``) on the final netlists at 900 MHz.
 
@@ -325,7 +323,7 @@ Level         Share  Limit    VDD drop  Power at TT
 ============  =====  =======  ========  ==============================
 rob_bank      0.8%   5.6 mV   0.44%     19.6 mW for each copy
 rob_commit    0.8%   5.6 mV   0.22%     5.0 mW
-top           2.2%   15.4 mV  1.65%     92.6 mW for the whole block
+top           2.2%   15.4 mV  1.66%     93.0 mW for the whole block
 ============  =====  =======  ========  ==============================
 
 The worst path from a bump to a cell rail, through the top into a bank
@@ -340,16 +338,15 @@ drop are estimates.
 All flops except the reset synchronizers are scan flops. The chains are
 stitched after placement, each within one level and one clock domain. The
 table below gives the 29 chains, the bits of ``scan_in`` and ``scan_out``
-that serve them, and the scan flops of revision A. Flop counts are those of
-synthesis at RTL freeze, and chain lengths those of run 9's layouts, which
-run 11 rebuilt.
+that serve them, and the scan flops of revision A. Flop counts and chain
+lengths are those of run 43's layouts.
 
 =============  ============  ===========  =====  ==========  ==============
 Level          Chains        Bits         Clock  Flops       Longest chain
 =============  ============  ===========  =====  ==========  ==============
 u_bank0..3     4 in each     4p+3 to 4p   clk    1,164 each  291
 u_commit       5             20 to 16     clk    1,337       268
-top            6             26 to 21     clk    922         154
+top            6             26 to 21     clk    923         154
 top            2             28 to 27     aclk   72          36
 =============  ============  ===========  =====  ==========  ==============
 
@@ -359,8 +356,8 @@ the 100 MHz scan clock, and the tester drives and strobes the ports at
 scan flop has only an inverted output, so a chain of odd length returns
 its data inverted. The order of each chain is written at each build to
 ``build/pnr/LEVEL/scan_chains.txt``, which the hand-off does not copy. The
-scan shift simulation passed through all 29 chains on run 9's layouts and
-again in run 11. Only the functional and shift modes are constrained.
+scan shift simulation passed through all 29 chains on run 43's layouts and
+again in run 44. Only the functional and shift modes are constrained.
 
 11 Known limits
 ===============
@@ -433,22 +430,21 @@ machine-check flush             none                        failing slot and you
                                                             the failing entry's index
 MC_* registers, 0x020 to 0x02C  read 0                      first machine check, count since reset
 retire latency                  4 cycles                    5 cycles, from the spare stage
-scan flops, bank, commit,       1,164, 1,337, 922, 72       1,301, 1,743, 1,027, 77 with the spare
+scan flops, bank, commit,       1,164, 1,337, 923, 72       1,301, 1,743, 1,028, 77 with the spare
 top clk, top aclk                                           flops
 spare cells                     none                        162, 133 and 296, the top's with the
                                                             revision field's 8 spare ties (section 13)
-longest chain                   291                         349 (run 34)
+longest chain                   291 (run 43)                349 (run 43)
 utilization, bank and commit    51.2%, 49.5% (run 13)       56.6%, 53.7% at the floorplan, spare
                                                             cells included (run 34)
-setup slack at SS, worst level  +14.5 ps (run 13)           +17.5 ps, ``rob_commit`` (run 34)
-hold slack at FF, worst level   +3.7 ps (run 13)            +5.1 ps, ``rob_commit`` (run 34)
-flat timing, setup at SS and    +17.1 ps, +4.0 ps (run 13)  +47.1 ps, +5.2 ps (run 34)
+setup slack at SS, worst level  +14.5 ps (run 43)           +17.5 ps, ``rob_commit`` (run 43)
+hold slack at FF, worst level   +3.7 ps (run 43)            +5.1 ps, ``rob_commit`` (run 43)
+flat timing, setup at SS and    +15.6 ps, +4.0 ps (run 43)  +56.1 ps, +5.2 ps (run 43)
 hold at FF
-VDD drop, top and rob_bank      1.65%, 0.44% (run 13)       1.67%, 0.44% (run 34)
-power at TT                     92.6 mW (run 13)            93.9 mW (run 34)
-sign-off                        PASS, all levels (runs 13,  PASS, all levels (runs 34 and 36);
-                                32 and 36); release bars    release bars passed at every level
-                                passed (14, 33 and 37)      (run 37)
+VDD drop, top and rob_bank      1.66%, 0.44% (run 43)       1.67%, 0.44% (run 43)
+power at TT                     93.0 mW (run 43)            94.4 mW (run 43)
+sign-off                        PASS, all levels (runs 43   PASS, all levels (runs 43 and 44)
+                                and 44)
 ==============================  ==========================  ==========================================
 
 The execution cluster must not use causes 6'h30 to 6'h3F in either
@@ -497,7 +493,10 @@ each beside its spare tie of the other value, ``spare_revision_i``.
 
 A metal change is written as netlist edits of the level's final netlist
 (``eco/revb1/edits.tcl`` is the example) and applied by ``make REV=b
-metal-eco``, which runs ``flow/metal_eco.tcl`` on the routed database:
+metal-eco``, which runs ``flow/metal_eco.tcl`` on the routed database. The
+example's edits name the nets of release 1.3's revision B top, so it runs
+at commit 506229a, and ``make signoff`` leaves it out. The edit commands
+are these:
 
 - ``use_spare LABEL KIND {PIN NET ...}`` takes the nearest free spare of
   the kind, for a flop on the clock named by ``clock``; a net is an

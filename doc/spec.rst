@@ -301,7 +301,7 @@ In shift mode both clock ports carry a 100 MHz scan clock, and
 
 The chain count of every level is frozen with revision A's pins, so it is
 set for revision B's flops as well. The table below counts the scan flops of
-both revisions as the layouts of run 34 hold them. Revision B's count for
+both revisions as the layouts of run 43 hold them. Revision B's count for
 ``rob_commit`` includes the spare stage (section 11.3), 43 flops a slot,
 and the flush entry with its PC, less revision A's tail register. Four
 chains would hold 433 flops each, so ``rob_commit`` has five. Each level of
@@ -313,7 +313,7 @@ Level         A flops   Added in revision B                     B flops   Chains
 rob_bank      1,164     128 status parity, 9 spare              1,301     4       326
 rob_commit    1,337     344 spare stage, 48 flush entry, PC,    1,743     5       349
                         check and stop, 14 spare
-top, clk      922       78 capture registers, 16 word parity,   1,027     6       172
+top, clk      923       78 capture registers, 16 word parity,   1,028     6       172
                         11 spare
 top, aclk     72        5 spare                                 77        2       39
 ============  ========  ======================================  ========  ======  =============
@@ -713,18 +713,18 @@ revision A. That estimate is corrected here to revision B's measured size,
 which is its planned size from now on. The status parity's ninth select
 bit adds 147 um2 of select cells to each bank partition, and the half-drive
 gates that bring both partitions within their utilization targets (run 27)
-build the same logic from more, smaller cells. The table below gives the placed cells
-of each level, taps and fill left out, at release 1.1 (run 32) and with the
-spare cells of release 1.2 (run 34).
+build the same logic from more, smaller cells. The table below gives the
+placed cells of each level, taps and fill left out, as laid out in run 43.
+Revision B's spare cells are included.
 
-==============  ==========  ====================  ====================  =============
-Level           A           B, release 1.1        B, release 1.2        spare cells
-==============  ==========  ====================  ====================  =============
-``rob_bank``    17,106      24,068                24,094                162
-``rob_commit``  11,158      14,118                14,307                133
-top             13,852      14,943                14,716                296 [#ties]_
-block           93,434      125,333 (+34.1%)      125,399 (+34.2%)      1,077
-==============  ==========  ====================  ====================  =============
+==============  ==========  ====================  =============
+Level           A           B                     spare cells
+==============  ==========  ====================  =============
+``rob_bank``    17,106      24,094                162
+``rob_commit``  11,158      14,307                133
+top             14,144      15,901                296 [#ties]_
+block           93,726      126,584 (+35.1%)      1,077
+==============  ==========  ====================  =============
 
 .. [#ties] The 288 spare cells of section 12.1 and the eight spare ties
    beside the revision field's ties of section 12.2.
@@ -735,8 +735,10 @@ every level (section 6.3).
 10.3 Freeze
 -----------
 
-Revision A's RTL is frozen at commit bfe066c, the commit that passed
-sign-off at every level (runs 10 and 11). The outlines of section 10.2 are
+Revision A's RTL was frozen at commit bfe066c, the commit that passed
+sign-off at every level (runs 10 and 11). It has changed once since, at
+commit bc6865a, which registers STATUS's walk bit with the register's
+other fields (run 43). The outlines of section 10.2 are
 frozen with it, and the locked limits of every level hold each one as a
 bound on the die area. The table below gives the frozen outlines and how
 each was found.

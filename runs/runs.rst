@@ -437,6 +437,36 @@ router's violation count; a dash marks a stage the run did not reach.
      - 0
      - 0
      - 23,802
+   * - 42
+     - bc6865a
+     - fumarole_rob
+     - global route
+     - -112.4
+     - -268.4
+     - +6.3
+     - 1
+     - --
+     - 23,756
+   * - 43
+     - fb5c78a
+     - fumarole_rob
+     - sign-off
+     - +54.0
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 23,715
+   * - 43 (B)
+     - fb5c78a
+     - fumarole_rob
+     - sign-off
+     - +82.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 23,900
 
 Synthesis slack is the synthesis tool's own timing with ideal clocks. Area
 at the top includes the partitions as blocks. Run 2's flat row times the
@@ -483,3 +513,9 @@ clean clone of release 1.3 (commit 506229a), with run 41 the release bars
 on its build. None of them changes a layout: run 40 rebuilt the layouts
 of runs 13, 34 and 35 with the same DEF checksums, so they have no rows of
 their own (record 16).
+
+Run 42 is revision A's top with the STATUS fix on release 1.3's scripts;
+it stopped at global route. Run 43 builds both revisions with the top's
+clock root at the pin and judges every level; its partitions rebuilt with
+release 1.3's checksums, so only the tops have rows. Run 44 is ``make
+signoff`` from a clean clone of run 43's scripts (record 17).

@@ -11,29 +11,29 @@ control and fault capture.
 
 ![Routed top level of revision A: bank partitions (blue) around the commit column, SRAMs (dark), top-level cells (orange), top-level wiring and the process-monitor keep-out (hatched)](runs/fumarole_rob_route.png)
 
-**Release 1.3: revisions A and B are signed off, and every mutant that
-survived the release bars has a better test or a shown reason.** Release
-1.3 is commit 506229a. Its RTL, constraints, flow and layouts are release
-1.2's; it changes the benches, the memory model's simulation view and the
-documents. `make signoff` from a clean clone of it, alone on the machine
-(run 40, 73 minutes, 34.4 GB at its peak), passed all 56 steps and rebuilt
-every layout of release 1.2 with the same DEF and GDS checksums: every
-level of both revisions and revision B1's top give SIGNOFF PASS.
-`signoff run --release` passed at every level of both revisions and at
-revision B1's top (run 41, `runs/16_release_1_3.rst`).
-Revision A's RTL was frozen at commit bfe066c. Revision B, the machine
-check of specification section 11, is built from revision A's checkout by
-the patches in `eco/revb`, inside revision A's outlines, pins and partition
-places (`runs/10_revision_b.rst`).
+**Revisions A and B are signed off, with STATUS read as one cycle's
+value.** Commit bc6865a registers STATUS's walk bit with the register's
+other fields, so that every field of one read comes from one cycle
+(interface specification section 6), and the bench's new run
+`status_walk` checks it. Both tops were laid out again with the clock
+tree rooted at the `clk` pin; the partitions rebuilt unchanged. Every
+level of both revisions gave SIGNOFF PASS and every own check passed in
+run 43 and again in run 44, `make signoff` from a clean clone of commit
+fb5c78a (`runs/17_status_walk.rst`). Release 1.3 (commit 506229a) is the
+last release; the release bars have not been run on the new tops.
+Revision A's RTL was frozen at commit bfe066c and has changed once since,
+at bc6865a. Revision B, the machine check of specification section 11, is
+built from revision A's checkout by the patches in `eco/revb`, inside
+revision A's outlines, pins and partition places (`runs/10_revision_b.rst`).
 
 - Every level of revision B carries spare cells by plan, and its ID
   register's revision field comes from one tie cell a bit, so that a fix
   can be made in metal alone (specification section 12). Revision A
   carries no spare cells: a fix to its silicon needs new base layers.
-- Revision B1 is a drill of such a fix on the top, made from revision B's
-  routed top by the metal change stage alone (below).
+- Revision B1 is a drill of such a fix on release 1.3's revision B top,
+  made by the metal change stage alone (below).
 - Revision B's abstracts and pin orders equal revision A's at every level.
-- Revision B has 34.2% more placed cells than revision A. The
+- Revision B has 35.1% more placed cells than revision A (run 43). The
   requirements' estimate of about 8% is corrected to this measured size,
   by level, in specification section 10.2; it was not met.
 
@@ -45,9 +45,13 @@ estimates.
 Revision B1 makes MC_STATUS[1] a sticky overflow bit and reads revision
 8'h1B (interface section 7.4). It is not a delivered revision. Its RTL and
 bench changes are the patches in `eco/revb1`, and `eco/revb1/edits.tcl`
-holds the change as nine edits of revision B's final top netlist, which
-`make REV=b metal-eco` applies with `flow/metal_eco.tcl`
-(`runs/15_release_1_2.rst`, run 35).
+holds the change as nine edits of the final netlist of release 1.3's
+revision B top, which `make REV=b metal-eco` applies with
+`flow/metal_eco.tcl` (`runs/15_release_1_2.rst`, run 35). The edits name
+nets that the present top does not have, so the change runs at commit
+506229a and `make signoff` leaves it out. Revision B1's RTL, bench,
+synthesis and early sign-off are still in CI. The figures below are those
+of release 1.3.
 
 - Seven spare cells were used (one scan flop, two NAND2, an AND2, two OR2
   and a NOR2) and one revision bit was flipped. Sign-off's frozen item
@@ -62,11 +66,33 @@ holds the change as nine edits of revision B's final top netlist, which
   ports, pins, pin order and outline are revision B's (run 35). Setup at
   SS stays +76.1 ps and hold at FF +11.2 ps, as in revision B.
 
-### Since release 1.2
+### Since release 1.3
 
-Release 1.2 (commit a55a25a, runs 36 and 37, `runs/15_release_1_2.rst`)
-signed off both revisions and revision B1's top. Release 1.3 changes what
-the benches test; no layout changes (runs 38 to 41).
+- **STATUS from one cycle.** A read that transferred in cycle R+8 after a
+  flush returned walk 0 with the flushed entries still counted. The walk
+  bit is now registered with occupancy, empty and full. The bench's run
+  `status_walk`, chained after `flush_busy`, reads STATUS at every `aclk`
+  edge from R-4 to R+10 and fails on the old RTL in both revisions and at
+  40 entries per bank. The other core registers with several fields had no
+  such skew.
+- **Both tops laid out again.** With the fix, revision A's top tree rooted
+  itself 26 um from the `clk` pin and grew 90 ps deeper, and the reset
+  inputs missed recovery by 112 ps at global route (run 42). Revision B's
+  root buffer at the pin and BUFx12 trunk now serve both revisions (run
+  43). Revision B's frozen item lists `aresetn`'s port buffer among the
+  top's own cells, which are placed again.
+- **CI.** Every level of both revisions runs bench, mutants and coverage,
+  and revision B's `rob_bank` and top have early sign-off. On a clean
+  clone of commit fb5c78a all 29 steps passed in 6 minutes 40 seconds.
+- **Interface specification.** Eleven gaps are closed and two false
+  statements corrected (sections 2.5, 2.6, 3.5, 4.2, 5, 6, 7.2 and 7.3,
+  specification section 6.3, integration notes section 5).
+- **Revision B1.** Its metal change runs at commit 506229a only.
+
+### Release 1.3
+
+Release 1.3 (commit 506229a, runs 38 to 41, `runs/16_release_1_3.rst`)
+changed what the benches test and no layout.
 
 - **Upsets in the own bench.** The memory model
   (`models/fakeregfile_64x64.sv`) has an upset port: a bench names a bank,
@@ -114,23 +140,35 @@ netlists, DEFs, GDS and views rebuilt unchanged (`runs/15_release_1_2.rst`).
   buffers was made in a scratch copy, and no committed script rebuilds it,
   so its figures cannot be rebuilt from the repository.
 
-### Open in release 1.3
+### Open
 
-- **Metal changes in a partition.** The stage was drilled on the top only.
-  A change in a partition, which must also write its views again, is
-  untried, and only one revision bit was flipped, from 0 to 1.
-- **Hold margins.** `rob_commit` keeps +5.1 ps of hold at FF and flat
-  timing +5.2 ps; the bank pads the SRAM's write data beyond the flow's aim
-  (run 31).
+- **Release bars and probe draw.** `signoff run --release` and the
+  mutant draw with `--seed 2` have not been run on the new tops; they last
+  passed on release 1.3's layouts (runs 39 and 41).
+- **Metal changes.** Drill B1 runs on release 1.3's top only and was not
+  repeated on the present one. A change in a partition, which must also
+  write its views again, is untried, and only one revision bit was
+  flipped, from 0 to 1.
+- **Hold margins.** `rob_commit` keeps +5.1 ps of hold at FF, revision
+  B's top +9.7 ps, and flat timing +4.0 ps in revision A and +5.2 ps in
+  revision B (run 43); the bank pads the SRAM's write data beyond the
+  flow's aim (run 31).
 - **Mutants out of any test's reach.** Three survivors are left, each
   shown by a run over the own bench's stimulus and a reason, not proved
   (run 39): the clock inversion at committed-map row 59's clock gate (every
-  top, default draw), the lost reset of the spare stage's flush
-  (`rob_commit` of revision B, a control mutant) and, in the probe draw,
-  the inversion of a bank memory's write clock (both revisions'
+  top, default draw, again in run 43), the lost reset of the spare stage's
+  flush (`rob_commit` of revision B, a control mutant) and, in the probe
+  draw, the inversion of a bank memory's write clock (both revisions'
   `rob_bank`).
 - **Status upsets.** They are still injected by a bind, in `rob_commit`'s
   extra bench alone, and do not count at a release; no survivor needs them.
+- **The bench model's STATUS check** accepts fields from different cycles
+  over a six-cycle window, and so passed the old RTL. `status_walk` checks
+  exact values around a flush only; `full`, occupancy changes by retire,
+  mispredict flushes and AXI back-pressure are not covered by it.
+- **A table of the interface specification.** In section 3.5's table of
+  requests that meet, a case whose first column runs onto a second line is
+  rendered as separate rows. The documents check does not catch it.
 - **Memory.** Give `make signoff` the machine to itself: in release 1.2's
   run 36 revision A's top sign-off was killed out of memory when release
   runs were started beside it. Release 1.3's run 40, alone, peaked at 34.4 GB.
@@ -148,32 +186,35 @@ netlists, DEFs, GDS and views rebuilt unchanged (`runs/15_release_1_2.rst`).
 
 The table below holds each target of the specification against the
 measured figure of each revision, with the run and commit that gave it
-(records in `runs/`). Run 32 is `make signoff` of release 1.1 at commit f813712; it rebuilt revision A's layouts of run 13 with the same DEF checksums, and revision A is unchanged since. Run 34 is revision B with its spare cells and run 35 revision B1; run 36, `make signoff` of release 1.2 at commit a55a25a, rebuilt all three revisions with the same DEF checksums, and run 37 is its release bars. Run 40 is `make signoff` of release 1.3 at commit 506229a, which rebuilt them again with the same checksums, and run 41 its release bars. Timing is sign-off's, at SS, 0.63 V,
-100 C and at FF, with 5% OCV and 33 ps (setup) and 8 ps (hold) of
-uncertainty. Revision B1 changes the top alone and takes revision B's
-partitions as they are.
+(records in `runs/`). Run 43 laid out both tops again with the STATUS fix
+and judged every level at commit fb5c78a; its partitions are release 1.3's
+layouts, rebuilt with the same checksums. Run 44 is `make signoff` from a
+clean clone of commit fb5c78a. Revision B1's figures are those of release
+1.3 (runs 35, 40 and 41), on release 1.3's revision B top. Timing is
+sign-off's, at SS, 0.63 V, 100 C and at FF, with 5% OCV and 33 ps (setup)
+and 8 ps (hold) of uncertainty.
 
-| Target | Specification | Revision A | Revision B | Revision B1 |
+| Target | Specification | Revision A | Revision B | Revision B1, release 1.3 |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1,111 ps | +61.5 bank, +14.5 commit, +56.0 top (run 32, f813712) | +34.7 bank, +17.5 commit, +76.1 top (run 34, 91e6c7e) | +76.1 top (run 35, 1d2f197) |
-| Hold at FF | met | +9.7, +3.7, +14.0 ps (run 32, f813712) | +10.6, +5.1, +11.2 ps (run 34, 91e6c7e) | +11.2 ps top (run 35, 1d2f197) |
-| Recovery at SS | met | met (run 32, f813712) | met (run 34, 91e6c7e) | met (run 35, 1d2f197) |
-| Flat timing across the hierarchy | met | setup +17.1 ps at SS, hold +4.0 ps at FF (run 32, f813712) | setup +47.1 ps at SS, hold +5.2 ps at FF (run 34, 91e6c7e) | setup +47.1 ps at SS, hold +5.2 ps at FF (run 35, 1d2f197) |
-| Retire throughput | >= 7,900 per 1,000 cycles | 8,000 (run 32, f813712) | 8,000 (run 34, 91e6c7e) | 8,000 (run 35, 1d2f197) |
-| Retire latency | <= 5 cycles | 4 (run 32, f813712) | 5 (run 34, 91e6c7e) | 5 (run 35, 1d2f197) |
-| Outline | frozen | 105.432 x 45.384, 28.968 x 101.592, 301.104 x 150.552 um (run 32, f813712) | same, frozen item passed (run 34, 91e6c7e) | same; base layers, ports, pins and pin order of revision B (run 35, 1d2f197) |
-| Pins and pin order | frozen | `views/` (run 32, f813712) | equal to revision A at every level (run 34, 91e6c7e) | equal to revision B (run 35, 1d2f197) |
-| Utilization at floorplan | A 51%, 49%; B about 55%, 52% | 51.2%, 49.5% (run 32, f813712) | 56.6%, 53.7% with spare cells, within 2 points (run 34, 91e6c7e) | as B |
-| Placed cells, block | B: measured size, section 10.2 | 93,434 (run 32, f813712) | 125,399, +34.2%, of them 1,077 spare cells (run 34, 91e6c7e); the estimate of about 8% was corrected, not met | as B |
-| Spare cells | every level of B | none | 162, 133 and 296 cells; 14.8, 14.1 and 26.7 um2 (run 34, 91e6c7e); the top's 296 and 26.7 um2 hold the revision field's 8 spare ties beside the 288 spare cells and 26.4 um2 of specification section 12.1 | 7 used at the top (run 35, 1d2f197) |
-| SLVT share | <= 35% of cells | 17.8% (run 32, f813712) | 15.5% (run 34, 91e6c7e) | as B |
-| Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 32, f813712) | 29 chains, longest 349 (run 34, 91e6c7e) | as B (run 35, 1d2f197) |
-| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.65% (run 32, f813712) | 0.44%, 0.27%, 1.67% (run 34, 91e6c7e) | 1.67% top (run 35, 1d2f197) |
-| Power at TT | -- | 19.6, 5.0, 92.6 mW (run 32, f813712) | 19.8, 5.6, 93.9 mW (run 34, 91e6c7e) | 93.9 mW top (run 35, 1d2f197) |
-| Coverage | 90% lines and branches | 100% and 100% at every level (run 41, 506229a) | bank and commit 100% and 100%, top 99.6% and 99.4%; own bench alone: commit 98.9% and 98.2%, top 99.6% and 99.4% (run 41, 506229a) | top 99.6% and 99.4%, all by its own bench (run 41, 506229a) |
-| Mutants | 26 of 30, 14 of 20 control | release bars (own bench alone): 30/30 bank, 30/30 commit, 29/30 top, 20/20 control each (run 41, 506229a); plain run: the same (run 40) | release bars: 30/30 bank, 30/30 commit with 19/20 control, 29/30 top (run 41, 506229a), against 26/30 commit and 27/30 top at release 1.2 (run 37); plain run with the extra bench: 30/30 commit with 19/20 control, 29/30 top (run 40) | release bars: 29/30 top (run 41, 506229a), against 26/30 at release 1.2 (run 37); plain run: the same, 29/30 (run 40) |
-| Release bars | nothing open | PASS at every level (run 41, 506229a; run 37, a55a25a) | PASS at every level (run 41, 506229a; run 37, a55a25a) | PASS at the top (run 41, 506229a; run 37, a55a25a) |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 40, 506229a; run 36, a55a25a) | PASS, PASS, PASS (run 40, 506229a; run 34, 91e6c7e) | PASS at the top (run 40, 506229a; run 35, 1d2f197) |
+| Core clock, setup at SS | 1,111 ps | +61.5 bank, +14.5 commit, +54.0 top (run 43, fb5c78a) | +34.7 bank, +17.5 commit, +82.6 top (run 43, fb5c78a) | +76.1 top (run 35, 1d2f197) |
+| Hold at FF | met | +9.7, +3.7, +16.9 ps (run 43, fb5c78a) | +10.6, +5.1, +9.7 ps (run 43, fb5c78a) | +11.2 ps top (run 35, 1d2f197) |
+| Recovery at SS | met | met (run 43, fb5c78a) | met (run 43, fb5c78a) | met (run 35, 1d2f197) |
+| Flat timing across the hierarchy | met | setup +15.6 ps at SS, hold +4.0 ps at FF (run 43, fb5c78a) | setup +56.1 ps at SS, hold +5.2 ps at FF (run 43, fb5c78a) | setup +47.1 ps at SS, hold +5.2 ps at FF (run 35, 1d2f197) |
+| Retire throughput | >= 7,900 per 1,000 cycles | 8,000 (run 43, fb5c78a) | 8,000 (run 43, fb5c78a) | 8,000 (run 35, 1d2f197) |
+| Retire latency | <= 5 cycles | 4 (run 43, fb5c78a) | 5 (run 43, fb5c78a) | 5 (run 35, 1d2f197) |
+| Outline | frozen | 105.432 x 45.384, 28.968 x 101.592, 301.104 x 150.552 um (run 43, fb5c78a) | same, frozen item passed (run 43, fb5c78a) | same; base layers, ports, pins and pin order of revision B (run 35, 1d2f197) |
+| Pins and pin order | frozen | `views/` (run 43, fb5c78a) | equal to revision A at every level (run 43, fb5c78a) | equal to revision B (run 35, 1d2f197) |
+| Utilization at floorplan | A 51%, 49%; B about 55%, 52% | 51.2%, 49.5% (run 43, fb5c78a) | 56.6%, 53.7% with spare cells, within 2 points (run 43, fb5c78a) | as B |
+| Placed cells, block | B: measured size, section 10.2 | 93,726 (run 43, fb5c78a) | 126,584, +35.1%, of them 1,077 spare cells (run 43, fb5c78a); the estimate of about 8% was corrected, not met | as B at release 1.3 |
+| Spare cells | every level of B | none | 162, 133 and 296 cells; 14.8, 14.1 and 26.7 um2 (run 43, fb5c78a); the top's 296 and 26.7 um2 hold the revision field's 8 spare ties beside the 288 spare cells and 26.4 um2 of specification section 12.1 | 7 used at the top (run 35, 1d2f197) |
+| SLVT share | <= 35% of cells | 19.0% (run 43, fb5c78a) | 16.2% (run 43, fb5c78a) | as B at release 1.3 |
+| Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 43, fb5c78a) | 29 chains, longest 349 (run 43, fb5c78a) | as B (run 35, 1d2f197) |
+| Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.66% (run 43, fb5c78a) | 0.44%, 0.27%, 1.67% (run 43, fb5c78a) | 1.67% top (run 35, 1d2f197) |
+| Power at TT | -- | 19.6, 5.0, 93.0 mW (run 43, fb5c78a) | 19.8, 5.6, 94.4 mW (run 43, fb5c78a) | 93.9 mW top (run 35, 1d2f197) |
+| Coverage | 90% lines and branches | 100% and 100% at every level (run 43, fb5c78a) | bank and commit 100% and 100%, top 99.6% and 99.4% (run 43, fb5c78a); own bench alone at release 1.3: commit 98.9% and 98.2%, top 99.6% and 99.4% (run 41, 506229a) | top 99.6% and 99.4%, all by its own bench (run 41, 506229a) |
+| Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top, 20/20 control each (run 43, fb5c78a); the same under the release bars at release 1.3 (run 41, 506229a) | 30/30 bank, 30/30 commit with 19/20 control, 29/30 top (run 43, fb5c78a); the same under the release bars at release 1.3 (run 41, 506229a) | 29/30 top under the release bars (run 41, 506229a) |
+| Release bars | nothing open | PASS at every level on release 1.3's layouts (run 41, 506229a); not run on the new top | PASS at every level on release 1.3's layouts (run 41, 506229a); not run on the new top | PASS at the top (run 41, 506229a) |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 43, fb5c78a; run 44, fb5c78a) | PASS, PASS, PASS (run 43, fb5c78a; run 44, fb5c78a) | PASS at the top (run 40, 506229a) |
 
 ## Use
 
@@ -184,12 +225,12 @@ docutils. The build folder `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both revisions, placement of `rob_bank` with its floorplan check, equivalence and scan shift, early sign-off, project tests |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage at every level of revisions A and B, and lock, design and bench of revision B1's top; placement of `rob_bank` with its floorplan check, equivalence and scan shift; synthesis and early sign-off of every level of revisions A and B and of revision B1's top; the reset check and the project tests. 29 steps took 6 minutes 40 seconds on a clean clone of commit fb5c78a with the machine otherwise idle |
 | `make layout` | every level of revision A to GDS, partition views, picture |
 | `make handoff` | revision A's hand-off views of every level in `build/handoff/LEVEL` (GDS, netlist, SPEF and Liberty per corner, stand-alone SDC per mode and corner, pin order, LEF) |
 | `make layout-b`, `make REV=b handoff` | revision B's layouts from revision A's, and its views in `build/b/handoff/LEVEL` |
-| `make revb1-source`, `make REV=b1 synth-fumarole_rob`, `make REV=b metal-eco`, `make REV=b1 equiv-metal-eco` | revision B1's sources, the synthesis of its RTL, the metal change of revision B's top and its proof against the RTL |
-| `make signoff` | both revisions to GDS and views, revision B1's metal change, the sign-off of every level and every own check, revision A first; it runs every step to the end, writes one line a step to `build/signoff-all/summary.txt` and fails if any step failed |
+| `make revb1-source`, `make REV=b1 synth-fumarole_rob`, `make REV=b metal-eco`, `make REV=b1 equiv-metal-eco` | revision B1's sources, the synthesis of its RTL, and, at commit 506229a, the metal change of revision B's top and its proof against the RTL |
+| `make signoff` | both revisions to GDS and views, the sign-off of every level and every own check, revision A first; it runs every step to the end, writes one line a step to `build/signoff-all/summary.txt` and fails if any step failed |
 | `make own-checks` | every own check of one revision (`REV=b` for revision B) on its layouts as they stand |
 | `make flat-timing clock-report check-layout scan-shift reset-check` | single own checks on the latest layouts (`REV=b` for revision B) |
 | `make liberty-check`, `make compare-revisions` | the top's Liberty against flat timing; revision B's abstracts and pin orders against revision A's |
