@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==================================================================
-Runs 42 to 44: one STATUS register, both tops laid out again
+Runs 42 to 45: one STATUS register, both tops laid out again
 ==================================================================
 
 A STATUS read that transferred in cycle ``R+8`` after a flush returned
@@ -175,10 +175,32 @@ revision B top, which the new top does not have. Its edits, the change
 stage and its sign-off configuration stay in the tree and run at commit
 506229a; ``make signoff`` no longer runs them (commit 1e1c6a0). Revision
 B1's RTL, bench, synthesis and early sign-off stay in CI, and its bench
-passes with ``status_walk``. The drill was not repeated on the new top.
+passes with ``status_walk``. 
+Run 45: the release bars
+========================
+
+Run 45 is ``signoff run --release`` on run 44's build, from its clone,
+each level with its own ``--out``: the four partitions side by side, then
+both tops side by side. Every level passed:
+
+::
+
+   SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_commit: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_bank-b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_commit-b: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fumarole_rob: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS fumarole_rob-b: 32 passed; not applicable: antenna, faults
+
+By the own bench alone, the mutants and coverage equal release 1.3's
+(run 41): 30 of 30 and 20 of 20 at every partition but revision B's
+``rob_commit`` (30 of 30, 19 of 20, lines 98.9% and branches 98.2%), and
+29 of 30 and 20 of 20 at both tops, whose survivor is the clock inversion
+at committed-map row 59's clock gate. Revision B's top covers 99.6% of
+lines and 99.4% of branches.
 
 Not run
 =======
 
-The release bars (``signoff run --release``) and the probe draw of
-mutants with ``--seed 2`` were not run on the new tops.
+The probe draw of mutants with ``--seed 2`` was not run on the new tops,
+and drill B1 was not repeated on the new revision B top.

@@ -518,4 +518,6 @@ Run 42 is revision A's top with the STATUS fix on release 1.3's scripts;
 it stopped at global route. Run 43 builds both revisions with the top's
 clock root at the pin and judges every level; its partitions rebuilt with
 release 1.3's checksums, so only the tops have rows. Run 44 is ``make
-signoff`` from a clean clone of run 43's scripts (record 17).
+signoff`` from a clean clone of run 43's scripts, with run 45 the release
+bars on its build; both judged run 43's layouts, rebuilt with the same
+checksums (record 17).

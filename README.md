@@ -19,8 +19,9 @@ other fields, so that every field of one read comes from one cycle
 tree rooted at the `clk` pin; the partitions rebuilt unchanged. Every
 level of both revisions gave SIGNOFF PASS and every own check passed in
 run 43 and again in run 44, `make signoff` from a clean clone of commit
-fb5c78a (`runs/17_status_walk.rst`). Release 1.3 (commit 506229a) is the
-last release; the release bars have not been run on the new tops.
+fb5c78a, and `signoff run --release` passed at every level of both
+revisions on run 44's build (run 45, `runs/17_status_walk.rst`). Release
+1.3 (commit 506229a) is the last numbered release.
 Revision A's RTL was frozen at commit bfe066c and has changed once since,
 at bc6865a. Revision B, the machine check of specification section 11, is
 built from revision A's checkout by the patches in `eco/revb`, inside
@@ -142,9 +143,8 @@ netlists, DEFs, GDS and views rebuilt unchanged (`runs/15_release_1_2.rst`).
 
 ### Open
 
-- **Release bars and probe draw.** `signoff run --release` and the
-  mutant draw with `--seed 2` have not been run on the new tops; they last
-  passed on release 1.3's layouts (runs 39 and 41).
+- **Probe draw.** The mutant draw with `--seed 2` has not been run on the
+  new tops; it last ran on release 1.3's layouts (run 39).
 - **Metal changes.** Drill B1 runs on release 1.3's top only and was not
   repeated on the present one. A change in a partition, which must also
   write its views again, is untried, and only one revision bit was
@@ -211,9 +211,9 @@ and 8 ps (hold) of uncertainty.
 | Scan chains | <= 400 flops, within a level | 29 chains, longest 291 (run 43, fb5c78a) | 29 chains, longest 349 (run 43, fb5c78a) | as B (run 35, 1d2f197) |
 | Static IR drop, 3% per rail | 0.8% a partition, 2.2% top | 0.44%, 0.22%, 1.66% (run 43, fb5c78a) | 0.44%, 0.27%, 1.67% (run 43, fb5c78a) | 1.67% top (run 35, 1d2f197) |
 | Power at TT | -- | 19.6, 5.0, 93.0 mW (run 43, fb5c78a) | 19.8, 5.6, 94.4 mW (run 43, fb5c78a) | 93.9 mW top (run 35, 1d2f197) |
-| Coverage | 90% lines and branches | 100% and 100% at every level (run 43, fb5c78a) | bank and commit 100% and 100%, top 99.6% and 99.4% (run 43, fb5c78a); own bench alone at release 1.3: commit 98.9% and 98.2%, top 99.6% and 99.4% (run 41, 506229a) | top 99.6% and 99.4%, all by its own bench (run 41, 506229a) |
-| Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top, 20/20 control each (run 43, fb5c78a); the same under the release bars at release 1.3 (run 41, 506229a) | 30/30 bank, 30/30 commit with 19/20 control, 29/30 top (run 43, fb5c78a); the same under the release bars at release 1.3 (run 41, 506229a) | 29/30 top under the release bars (run 41, 506229a) |
-| Release bars | nothing open | PASS at every level on release 1.3's layouts (run 41, 506229a); not run on the new top | PASS at every level on release 1.3's layouts (run 41, 506229a); not run on the new top | PASS at the top (run 41, 506229a) |
+| Coverage | 90% lines and branches | 100% and 100% at every level (run 43, fb5c78a) | bank and commit 100% and 100%, top 99.6% and 99.4% (run 43, fb5c78a); own bench alone under the release bars: commit 98.9% and 98.2%, top 99.6% and 99.4% (run 45, fb5c78a) | top 99.6% and 99.4%, all by its own bench (run 41, 506229a) |
+| Mutants | 26 of 30, 14 of 20 control | 30/30 bank, 30/30 commit, 29/30 top, 20/20 control each (run 43, fb5c78a); the same under the release bars (run 45, fb5c78a) | 30/30 bank, 30/30 commit with 19/20 control, 29/30 top (run 43, fb5c78a); the same under the release bars (run 45, fb5c78a) | 29/30 top under the release bars (run 41, 506229a) |
+| Release bars | nothing open | PASS at every level (run 45, fb5c78a) | PASS at every level (run 45, fb5c78a) | PASS at the top (run 41, 506229a) |
 | Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS (run 43, fb5c78a; run 44, fb5c78a) | PASS, PASS, PASS (run 43, fb5c78a; run 44, fb5c78a) | PASS at the top (run 40, 506229a) |
 
 ## Use
