@@ -175,7 +175,8 @@ revision B top, which the new top does not have. Its edits, the change
 stage and its sign-off configuration stay in the tree and run at commit
 506229a; ``make signoff`` no longer runs them (commit 1e1c6a0). Revision
 B1's RTL, bench, synthesis and early sign-off stay in CI, and its bench
-passes with ``status_walk``. 
+passes with ``status_walk``.
+
 Run 45: the release bars
 ========================
 
