@@ -412,40 +412,62 @@ outlines, pins and partition places, which its sign-off holds frozen. The
 table below sets the two revisions side by side, each figure with the run
 that measured it.
 
-==============================  ==========================  ==========================================
-Item                            Revision A                  Revision B
-==============================  ==========================  ==========================================
-outline                         301.104 x 150.552 um        same
-pins and pin order              ``pin_order.csv``           same
-partition outlines and places   section 7                   same
-views and their files           section 2                   same, in ``build/b/handoff``, ``views/b``
-port budgets                    section 6                   same
-scan ports and chain count      29 chains                   same
-ID register, revision field     8'h0A, constant             8'h0B, one tie cell a bit (section 13)
-entry word bits 63:62           zero                        word parity, written at allocation
-``head_parity_err`` (inside)    driven 0                    driven by each bank's status parity
-``redir_cause`` 6'h30, 6'h31    not used                    word parity, status parity
-machine-check flush             none                        failing slot and younger ones kept back,
-                                                            next two groups squashed, flush with
-                                                            the failing entry's index
-MC_* registers, 0x020 to 0x02C  read 0                      first machine check, count since reset
-retire latency                  4 cycles                    5 cycles, from the spare stage
-scan flops, bank, commit,       1,164, 1,337, 923, 72       1,301, 1,743, 1,028, 77 with the spare
-top clk, top aclk                                           flops
-spare cells                     none                        162, 133 and 296, the top's with the
-                                                            revision field's 8 spare ties (section 13)
-longest chain                   291 (run 43)                349 (run 43)
-utilization, bank and commit    51.2%, 49.5% (run 13)       56.6%, 53.7% at the floorplan, spare
-                                                            cells included (run 34)
-setup slack at SS, worst level  +14.5 ps (run 43)           +17.5 ps, ``rob_commit`` (run 43)
-hold slack at FF, worst level   +3.7 ps (run 43)            +5.1 ps, ``rob_commit`` (run 43)
-flat timing, setup at SS and    +15.6 ps, +4.0 ps (run 43)  +56.1 ps, +5.2 ps (run 43)
-hold at FF
-VDD drop, top and rob_bank      1.66%, 0.44% (run 43)       1.67%, 0.44% (run 43)
-power at TT                     93.0 mW (run 43)            94.4 mW (run 43)
-sign-off                        PASS, all levels (runs 43   PASS, all levels (runs 43 and 44)
-                                and 44)
-==============================  ==========================  ==========================================
++--------------------------------+----------------------------+--------------------------------------------+
+| Item                           | Revision A                 | Revision B                                 |
++================================+============================+============================================+
+| outline                        | 301.104 x 150.552 um       | same                                       |
++--------------------------------+----------------------------+--------------------------------------------+
+| pins and pin order             | ``pin_order.csv``          | same                                       |
++--------------------------------+----------------------------+--------------------------------------------+
+| partition outlines and places  | section 7                  | same                                       |
++--------------------------------+----------------------------+--------------------------------------------+
+| views and their files          | section 2                  | same, in ``build/b/handoff``, ``views/b``  |
++--------------------------------+----------------------------+--------------------------------------------+
+| port budgets                   | section 6                  | same                                       |
++--------------------------------+----------------------------+--------------------------------------------+
+| scan ports and chain count     | 29 chains                  | same                                       |
++--------------------------------+----------------------------+--------------------------------------------+
+| ID register, revision field    | 8'h0A, constant            | 8'h0B, one tie cell a bit (section 13)     |
++--------------------------------+----------------------------+--------------------------------------------+
+| entry word bits 63:62          | zero                       | word parity, written at allocation         |
++--------------------------------+----------------------------+--------------------------------------------+
+| ``head_parity_err`` (inside)   | driven 0                   | driven by each bank's status parity        |
++--------------------------------+----------------------------+--------------------------------------------+
+| ``redir_cause`` 6'h30, 6'h31   | not used                   | word parity, status parity                 |
++--------------------------------+----------------------------+--------------------------------------------+
+| machine-check flush            | none                       | failing slot and younger ones kept back,   |
+|                                |                            | next two groups squashed, flush with       |
+|                                |                            | the failing entry's index                  |
++--------------------------------+----------------------------+--------------------------------------------+
+| MC_* registers, 0x020 to 0x02C | read 0                     | first machine check, count since reset     |
++--------------------------------+----------------------------+--------------------------------------------+
+| retire latency                 | 4 cycles                   | 5 cycles, from the spare stage             |
++--------------------------------+----------------------------+--------------------------------------------+
+| scan flops, bank, commit,      | 1,164, 1,337, 923, 72      | 1,301, 1,743, 1,028, 77 with the spare     |
+| top clk, top aclk              |                            | flops                                      |
++--------------------------------+----------------------------+--------------------------------------------+
+| spare cells                    | none                       | 162, 133 and 296, the top's with the       |
+|                                |                            | revision field's 8 spare ties (section 13) |
++--------------------------------+----------------------------+--------------------------------------------+
+| longest chain                  | 291 (run 43)               | 349 (run 43)                               |
++--------------------------------+----------------------------+--------------------------------------------+
+| utilization, bank and commit   | 51.2%, 49.5% (run 13)      | 56.6%, 53.7% at the floorplan, spare       |
+|                                |                            | cells included (run 34)                    |
++--------------------------------+----------------------------+--------------------------------------------+
+| setup slack at SS, worst level | +14.5 ps (run 43)          | +17.5 ps, ``rob_commit`` (run 43)          |
++--------------------------------+----------------------------+--------------------------------------------+
+| hold slack at FF, worst level  | +3.7 ps (run 43)           | +5.1 ps, ``rob_commit`` (run 43)           |
++--------------------------------+----------------------------+--------------------------------------------+
+| flat timing, setup at SS and   | +15.6 ps, +4.0 ps (run 43) | +56.1 ps, +5.2 ps (run 43)                 |
+| hold at FF                     |                            |                                            |
++--------------------------------+----------------------------+--------------------------------------------+
+| VDD drop, top and rob_bank     | 1.66%, 0.44% (run 43)      | 1.67%, 0.44% (run 43)                      |
++--------------------------------+----------------------------+--------------------------------------------+
+| power at TT                    | 93.0 mW (run 43)           | 94.4 mW (run 43)                           |
++--------------------------------+----------------------------+--------------------------------------------+
+| sign-off                       | PASS, all levels (runs 43  | PASS, all levels (runs 43 and 44)          |
+|                                | and 44)                    |                                            |
++--------------------------------+----------------------------+--------------------------------------------+
 
 The execution cluster must not use causes 6'h30 to 6'h3F in either
 revision. In revision B the spare stage adds one register before the

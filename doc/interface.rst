@@ -299,34 +299,42 @@ group. Rename rebuilds its map and free list from this walk.
 The table below gives the outcome wherever two requests meet on one entry,
 register or memory row.
 
-==========================================  ================================
-Case                                        Outcome
-==========================================  ================================
-two writeback ports name one entry in one   the higher-numbered port's status
-cycle                                       is written
-a writeback sets an entry's status in the   the allocation wins: the status
-cycle its allocation clears it (the         is cleared
-writeback arrived in the cycle of the
-group's transfer)
-a writeback for a flushed micro-op          no effect up to cycle ``R+8``
-                                            (section 3.3)
-a writeback to an entry that is not         no effect on any later micro-op
-allocated
-a writeback whose index is ``D`` or above   no effect
-a dispatch group in the cycle of a flush    every group transferred up to
-                                            cycle ``R-1`` is flushed;
-                                            ``disp_ready`` is low from
-                                            cycle ``R`` to ``R+7``
-an AXI clear of FAULT_STATUS in the cycle   the new fault is captured and
-in which a fault is captured                FAULT_STATUS.valid stays 1
-AXI read and write of one register at one   the read returns the old value
-edge
-read and write of one SRAM row in one       occurs only while the window is
-cycle                                       empty, when the read row points at
-                                            the row being allocated; the word
-                                            read is not used, and the memory
-                                            model returns the old word
-==========================================  ================================
++--------------------------------------------+------------------------------------+
+| Case                                       | Outcome                            |
++============================================+====================================+
+| two writeback ports name one entry in one  | the higher-numbered port's status  |
+| cycle                                      | is written                         |
++--------------------------------------------+------------------------------------+
+| a writeback sets an entry's status in the  | the allocation wins: the status    |
+| cycle its allocation clears it (the        | is cleared                         |
+| writeback arrived in the cycle of the      |                                    |
+| group's transfer)                          |                                    |
++--------------------------------------------+------------------------------------+
+| a writeback for a flushed micro-op         | no effect up to cycle ``R+8``      |
+|                                            | (section 3.3)                      |
++--------------------------------------------+------------------------------------+
+| a writeback to an entry that is not        | no effect on any later micro-op    |
+| allocated                                  |                                    |
++--------------------------------------------+------------------------------------+
+| a writeback whose index is ``D`` or above  | no effect                          |
++--------------------------------------------+------------------------------------+
+| a dispatch group in the cycle of a flush   | every group transferred up to      |
+|                                            | cycle ``R-1`` is flushed;          |
+|                                            | ``disp_ready`` is low from         |
+|                                            | cycle ``R`` to ``R+7``             |
++--------------------------------------------+------------------------------------+
+| an AXI clear of FAULT_STATUS in the cycle  | the new fault is captured and      |
+| in which a fault is captured               | FAULT_STATUS.valid stays 1         |
++--------------------------------------------+------------------------------------+
+| AXI read and write of one register at one  | the read returns the old value     |
+| edge                                       |                                    |
++--------------------------------------------+------------------------------------+
+| read and write of one SRAM row in one      | occurs only while the window is    |
+| cycle                                      | empty, when the read row points at |
+|                                            | the row being allocated; the word  |
+|                                            | read is not used, and the memory   |
+|                                            | model returns the old word         |
++--------------------------------------------+------------------------------------+
 
 4 Formats
 =========

@@ -653,18 +653,19 @@ top's drop is 0.05 points lower.
 The whole sign-off runs of every level (run 4) and the review findings
 called for the changes below, which are in the RTL proposed for freeze.
 
-=============================  =============================================
-Change                         Reason
-=============================  =============================================
-``read_status`` (8 bits a      the structure check of ``rob_commit`` found
-bank) becomes ``read_cause``   the complete and fault bits of every bank
-(6 bits a bank)                unread: they already reach the loop in the
-                               triple, and only the cause is needed for the
-                               redirect
-balanced writeback and map     trial synthesis put the twelve-port and the
-selects, one register per      eight-slot selects and the row pins near zero
-row pin                        slack (run 1)
-=============================  =============================================
++-------------------------------+-----------------------------------------------+
+| Change                        | Reason                                        |
++===============================+===============================================+
+| ``read_status`` (8 bits a     | the structure check of ``rob_commit`` found   |
+| bank) becomes ``read_cause``  | the complete and fault bits of every bank     |
+| (6 bits a bank)               | unread: they already reach the loop in the    |
+|                               | triple, and only the cause is needed for the  |
+|                               | redirect                                      |
++-------------------------------+-----------------------------------------------+
+| balanced writeback and map    | trial synthesis put the twelve-port and the   |
+| selects, one register per     | eight-slot selects and the row pins near zero |
+| row pin                       | slack (run 1)                                 |
++-------------------------------+-----------------------------------------------+
 
 No review finding is left without its fix in the RTL; R12 changed only the
 interface's bound on late writebacks.
@@ -843,21 +844,27 @@ The table below lists the tests that revision B adds. Errors are injected
 by the testbench, which inverts one status flop or one word bit of the
 memory model at a chosen cycle.
 
-===============================================  ===========================================
-Injection                                        Expected
-===============================================  ===========================================
-serializing copy inverted before completion,     machine check 6'h31 when the entry reaches
-then the entry's writeback                       slot 0; it never retires
-one status bit inverted before completion,       as above
-then the writeback
-one status bit inverted after completion         as above
-word bit inverted, each slot 0 to 7 of a full    older slots retire, the slot and younger do
-group, each of the two parity halves             not, next group squashed, flush 6'h30
-status and word errors in one group              the older slot's error is reported
-errors while capture registers hold an event     first event kept, count still increments
-sustained workload with no error                 throughput and latency figures as in
-                                                 revision A, no machine check
-===============================================  ===========================================
++-------------------------------------------------+---------------------------------------------+
+| Injection                                       | Expected                                    |
++=================================================+=============================================+
+| serializing copy inverted before completion,    | machine check 6'h31 when the entry reaches  |
+| then the entry's writeback                      | slot 0; it never retires                    |
++-------------------------------------------------+---------------------------------------------+
+| one status bit inverted before completion,      | as above                                    |
+| then the writeback                              |                                             |
++-------------------------------------------------+---------------------------------------------+
+| one status bit inverted after completion        | as above                                    |
++-------------------------------------------------+---------------------------------------------+
+| word bit inverted, each slot 0 to 7 of a full   | older slots retire, the slot and younger do |
+| group, each of the two parity halves            | not, next group squashed, flush 6'h30       |
++-------------------------------------------------+---------------------------------------------+
+| status and word errors in one group             | the older slot's error is reported          |
++-------------------------------------------------+---------------------------------------------+
+| errors while capture registers hold an event    | first event kept, count still increments    |
++-------------------------------------------------+---------------------------------------------+
+| sustained workload with no error                | throughput and latency figures as in        |
+|                                                 | revision A, no machine check                |
++-------------------------------------------------+---------------------------------------------+
 
 12 Metal changes of revision B
 ==============================
