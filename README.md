@@ -11,173 +11,116 @@ control and fault capture.
 
 ![Routed top level of revision A: bank partitions (blue) around the commit column, SRAMs (dark), top-level cells (orange), top-level wiring and the process-monitor keep-out (hatched)](runs/fumarole_rob_route.png)
 
-**Revisions A and B are signed off, with STATUS read as one cycle's
-value.** Commit bc6865a registers STATUS's walk bit with the register's
-other fields, so that every field of one read comes from one cycle
-(interface specification section 6), and the bench's new run
-`status_walk` checks it. Both tops were laid out again with the clock
-tree rooted at the `clk` pin; the partitions rebuilt unchanged. Every
-level of both revisions gave SIGNOFF PASS and every own check passed in
-run 43 and again in run 44, `make signoff` from a clean clone of commit
-fb5c78a, and `signoff run --release` passed at every level of both
-revisions on run 44's build (run 45, `runs/17_status_walk.rst`). Release
-1.3 (commit 506229a) is the last numbered release.
-Revision A's RTL was frozen at commit bfe066c and has changed once since,
-at bc6865a. Revision B, the machine check of specification section 11, is
-built from revision A's checkout by the patches in `eco/revb`, inside
-revision A's outlines, pins and partition places (`runs/10_revision_b.rst`).
+**Status.** Revisions A and B are signed off. Every level of both gave
+SIGNOFF PASS, and every own check passed, in run 43 at commit fb5c78a and
+in run 44, `make signoff` from a clean clone of that commit; `signoff run
+--release` passed at every level of both revisions on run 44's build (run
+45). Commits after fb5c78a change documents, run records and pictures
+only. The partitions' layouts have the checksums of release 1.3 (commit
+506229a, the last numbered release); the tops' layouts are those of
+commit fb5c78a. What is not done is listed under Open below.
 
-- Every level of revision B carries spare cells by plan, and its ID
-  register's revision field comes from one tie cell a bit, so that a fix
-  can be made in metal alone (specification section 12). Revision A
+Revision A's RTL is in `rtl/`; it last changed at commit bc6865a, after
+its freeze (specification section 10.3). Revision B, the machine check of
+specification section 11, is built from revision A's checkout by the
+patches in `eco/revb`, inside revision A's outlines, pins and partition
+places (`runs/10_revision_b.rst`).
+
+- Every level of revision B carries spare cells, placed at the floorplan
+  before the logic, so that a fix can be made in metal alone
+  (specification section 12). Spare flops are scan flops on the clock tree
+  and in the chains. The ID register's revision field is driven by eight
+  tie cells, each beside a spare tie of the other value. Revision A
   carries no spare cells: a fix to its silicon needs new base layers.
-- Revision B1 is a drill of such a fix on release 1.3's revision B top,
-  made by the metal change stage alone (below).
 - Revision B's abstracts and pin orders equal revision A's at every level.
 - Revision B has 35.1% more placed cells than revision A (run 43). The
   requirements' estimate of about 8% is corrected to this measured size,
   by level, in specification section 10.2; it was not met.
 
-Figures through the SRAMs rest on their typical-only view and are
-estimates.
+### Benches
+
+- The memory model (`models/fakeregfile_64x64.sv`) has an upset port: a
+  bench names a bank, row and bit through the model's package, and the
+  instance that holds the bank inverts the bit. The own bench makes the
+  word upsets of specification section 11.5 this way, in every netlist.
+- A run may chain tests (`+test=fill,flush_late`). Revision B's own bench
+  has twelve runs; the twelfth is the word upset run (`upset_word`,
+  `upset_capture`, `upset_rate`, `upset_walk`, `upset_random`, and in
+  revision B1 `mc_overflow`).
+- `scripts/mutant_outputs.sh` compares every defined output of the top
+  with and without a mutant over the own runs.
 
 ### Revision B1: a metal-only change
 
 Revision B1 makes MC_STATUS[1] a sticky overflow bit and reads revision
-8'h1B (interface section 7.4). It is not a delivered revision. Its RTL and
-bench changes are the patches in `eco/revb1`, and `eco/revb1/edits.tcl`
-holds the change as nine edits of the final netlist of release 1.3's
-revision B top, which `make REV=b metal-eco` applies with
-`flow/metal_eco.tcl` (`runs/15_release_1_2.rst`, run 35). The edits name
-nets that the present top does not have, so the change runs at commit
-506229a and `make signoff` leaves it out. Revision B1's RTL, bench,
-synthesis and early sign-off are still in CI. The figures below are those
-of release 1.3.
+8'h1B (interface section 7.4). It is a drill, not a delivered revision.
+Its RTL and bench changes are the patches in `eco/revb1`, and
+`eco/revb1/edits.tcl` holds the change as nine edits of the final netlist
+of release 1.3's revision B top, which `make REV=b metal-eco` applies with
+the metal change stage `flow/metal_eco.tcl`: it maps the edits onto the
+nearest free spares of the right kind, routes the changed nets and writes
+the database, DEF, netlist and GDS (`runs/15_release_1_2.rst`, run 35).
+The edits name nets that the present top does not have, so the change
+runs at commit 506229a only and `make signoff` leaves it out. Revision
+B1's RTL, bench, synthesis and early sign-off are in CI. Its figures are
+those of release 1.3.
 
-- Seven spare cells were used (one scan flop, two NAND2, an AND2, two OR2
-  and a NOR2) and one revision bit was flipped. Sign-off's frozen item
+- Seven spare cells are used (one scan flop, two NAND2, an AND2, two OR2
+  and a NOR2) and one revision bit is flipped. Sign-off's frozen item
   counts 0 base-layer changes, 1 cell added, 1 removed, 0 moved and 18
   nets routed again: the added and removed cells are the revision bit's
-  tie pair as its netlist sees them, since bit 12 now takes the spare tie
+  tie pair as its netlist sees them, since bit 12 takes the spare tie
   beside its own (run 35).
 - The changed netlist is proved equal to revision B1's RTL
-  (`make REV=b1 equiv-metal-eco`), and the bench's new run
-  `+test=mc_overflow` passes on it and fails on revision B's RTL.
+  (`make REV=b1 equiv-metal-eco`), and the bench's run `+test=mc_overflow`
+  passes on it and fails on revision B's RTL.
 - The top gives SIGNOFF PASS with the frozen item passed: base layers,
   ports, pins, pin order and outline are revision B's (run 35). Setup at
-  SS stays +76.1 ps and hold at FF +11.2 ps, as in revision B.
+  SS is +76.1 ps and hold at FF +11.2 ps, as in revision B at release 1.3.
 
-### Since release 1.3
+### Releases
 
-- **STATUS from one cycle.** A read that transferred in cycle R+8 after a
-  flush returned walk 0 with the flushed entries still counted. The walk
-  bit is now registered with occupancy, empty and full. The bench's run
-  `status_walk`, chained after `flush_busy`, reads STATUS at every `aclk`
-  edge from R-4 to R+10 and fails on the old RTL in both revisions and at
-  40 entries per bank. The other core registers with several fields had no
-  such skew.
-- **Both tops laid out again.** With the fix, revision A's top tree rooted
-  itself 26 um from the `clk` pin and grew 90 ps deeper, and the reset
-  inputs missed recovery by 112 ps at global route (run 42). Revision B's
-  root buffer at the pin and BUFx12 trunk now serve both revisions (run
-  43). Revision B's frozen item lists `aresetn`'s port buffer among the
-  top's own cells, which are placed again.
-- **CI.** Every level of both revisions runs bench, mutants and coverage,
-  and revision B's `rob_bank` and top have early sign-off. On a clean
-  clone of commit fb5c78a all 29 steps passed in 6 minutes 40 seconds.
-- **Interface specification.** Eleven gaps are closed and two false
-  statements corrected (sections 2.5, 2.6, 3.5, 4.2, 5, 6, 7.2 and 7.3,
-  specification section 6.3, integration notes section 5).
-- **Revision B1.** Its metal change runs at commit 506229a only.
-
-### Release 1.3
-
-Release 1.3 (commit 506229a, runs 38 to 41, `runs/16_release_1_3.rst`)
-changed what the benches test and no layout.
-
-- **Upsets in the own bench.** The memory model
-  (`models/fakeregfile_64x64.sv`) has an upset port: a bench names a bank,
-  row and bit through the model's package, and the instance that holds the
-  bank inverts the bit. The own bench thus makes the word upsets of
-  specification section 11.5 without a bind, which sign-off refuses in the
-  own bench, and they reach every netlist. Status upsets still need a bind
-  and stay in `rob_commit`'s extra bench.
-- **Chained runs.** A run may chain tests (`+test=fill,flush_late`), so
-  revision B's own bench keeps twelve runs and its twelfth is the word
-  upset run (`upset_word`, `upset_capture`, `upset_rate`, `upset_walk`,
-  `upset_random`, and in revision B1 `mc_overflow`). The tops' extra
-  benches, whose runs all moved, are gone.
-- **A better test.** `upset_word` adds every ordered pair of banks with a
-  word error and a younger mispredict or second word error, which checks
-  the flush PC's select of the older entry.
-- **Survivors out of reach.** `scripts/mutant_outputs.sh` compares every
-  defined output of the top with and without a mutant over the own runs;
-  it shows that the three mutants left change no defined output (run 39).
-- **Corrections.** The documents cite each other by title and section. The
-  top's spare count is given as the 288 cells of specification section
-  12.1 with the revision field's 8 spare ties. Drill B1's account gives
-  sign-off's frozen-item figures.
-
-### Release 1.2
-
-Release 1.2 changed revision B and added revision B1; revision A's
-netlists, DEFs, GDS and views rebuilt unchanged (`runs/15_release_1_2.rst`).
-
-- **Spare cells.** 9 groups in `rob_bank`, 7 in `rob_commit` and 16 at the
-  top, 1,077 cells in the block, placed at the floorplan before the logic.
-  Spare flops are scan flops on the clock tree and in the chains. The
-  floorplans reach 56.6% and 53.7%, within their targets (run 34).
-- **Revision field.** ID[15:8] is driven by eight tie cells, kept through
-  synthesis and fixed in layout, each beside a spare tie of the other
-  value.
-- **Metal change stage.** `flow/metal_eco.tcl` maps netlist edits onto the
-  nearest free spares of the right kind, routes the changed nets and
-  writes the database, DEF, netlist and GDS. Sign-off's frozen item judges
-  the base layers.
-- **Review.** The plan was reviewed before it was built, as findings R21 to
-  R32 (`doc/design_review.rst`); three of them changed it.
-- **Corrections.** The planned size of revision B is its measured size
-  (specification section 10.2). Run 31's trial removal of bank hold
-  buffers was made in a scratch copy, and no committed script rebuilds it,
-  so its figures cannot be rebuilt from the repository.
+| Release | Commit | Record |
+|---|---|---|
+| 1.0 | 35e6f37 | `runs/12_release_1_0.rst` |
+| 1.1 | f813712 | `runs/14_release_1_1.rst` |
+| 1.2 | a55a25a | `runs/15_release_1_2.rst` |
+| 1.3 | 506229a | `runs/16_release_1_3.rst` |
 
 ### Open
 
 - **Probe draw.** The mutant draw with `--seed 2` has not been run on the
-  new tops; it last ran on release 1.3's layouts (run 39).
-- **Metal changes.** Drill B1 runs on release 1.3's top only and was not
-  repeated on the present one. A change in a partition, which must also
-  write its views again, is untried, and only one revision bit was
-  flipped, from 0 to 1.
+  present tops; it last ran on release 1.3's layouts (run 39).
+- **Metal changes.** Drill B1 runs on release 1.3's top only and has not
+  been repeated on the present one. A change in a partition, which must
+  also write its views again, is untried, and only one revision bit has
+  been flipped, from 0 to 1.
 - **Hold margins.** `rob_commit` keeps +5.1 ps of hold at FF, revision
   B's top +9.7 ps, and flat timing +4.0 ps in revision A and +5.2 ps in
   revision B (run 43); the bank pads the SRAM's write data beyond the
-  flow's aim (run 31).
+  flow's aim (run 31). Run 31's trial removal of bank hold buffers was
+  made in a scratch copy, and no committed script rebuilds its figures.
 - **Mutants out of any test's reach.** Three survivors are left, each
   shown by a run over the own bench's stimulus and a reason, not proved
   (run 39): the clock inversion at committed-map row 59's clock gate (every
-  top, default draw, again in run 43), the lost reset of the spare stage's
+  top, default draw, run 43), the lost reset of the spare stage's
   flush (`rob_commit` of revision B, a control mutant) and, in the probe
   draw, the inversion of a bank memory's write clock (both revisions'
   `rob_bank`).
-- **Status upsets.** They are still injected by a bind, in `rob_commit`'s
-  extra bench alone, and do not count at a release; no survivor needs them.
+- **Status upsets.** They are injected by a bind, in `rob_commit`'s extra
+  bench alone, and do not count at a release; no survivor needs them.
 - **The bench model's STATUS check** accepts fields from different cycles
-  over a six-cycle window, and so passed the old RTL. `status_walk` checks
-  exact values around a flush only; `full`, occupancy changes by retire,
-  mispredict flushes and AXI back-pressure are not covered by it.
-- **A table of the interface specification.** In section 3.5's table of
-  requests that meet, a case whose first column runs onto a second line is
-  rendered as separate rows. The documents check does not catch it.
-- **Memory.** Give `make signoff` the machine to itself: in release 1.2's
-  run 36 revision A's top sign-off was killed out of memory when release
-  runs were started beside it. Release 1.3's run 40, alone, peaked at 34.4 GB.
+  over a six-cycle window. The run `status_walk` checks exact values
+  around a flush only; `full`, occupancy changes by retire, mispredict
+  flushes and AXI back-pressure are not covered by it.
+- **Memory.** Give `make signoff` the machine to itself: revision A's top
+  sign-off ran out of memory beside release runs (run 36), and `make
+  signoff` alone peaked at 30.9 GB in run 44 and 34.4 GB in run 40.
 - **Small debts of the flow.** `read_extraction` stands in both
-  `flow/eco.tcl` and `flow/metal_eco.tcl`; it was left there so that
-  release 1.2's layouts rebuild from the scripts that made them. Once,
-  `make -j4 REV=b handoff` on a build with stale synthesis stamps ran two
-  rules on one synthesis at the same time; clean builds have not met it,
-  and its cause is not yet found.
+  `flow/eco.tcl` and `flow/metal_eco.tcl`, so that release 1.2's layouts
+  rebuild from the scripts that made them. `make -j4 REV=b handoff` on a
+  build with stale synthesis stamps has run two rules on one synthesis at
+  the same time; clean builds have not met it, and its cause is not found.
 - **Estimates.** Read paths through the SRAMs rest on the memory's
   typical-only view. The hand-off constraints pick their reference register
   on the flow's extraction, about 3 ps from sign-off's on `rob_commit`.
@@ -186,12 +129,8 @@ netlists, DEFs, GDS and views rebuilt unchanged (`runs/15_release_1_2.rst`).
 
 The table below holds each target of the specification against the
 measured figure of each revision, with the run and commit that gave it
-(records in `runs/`). Run 43 laid out both tops again with the STATUS fix
-and judged every level at commit fb5c78a; its partitions are release 1.3's
-layouts, rebuilt with the same checksums. Run 44 is `make signoff` from a
-clean clone of commit fb5c78a. Revision B1's figures are those of release
-1.3 (runs 35, 40 and 41), on release 1.3's revision B top. Timing is
-sign-off's, at SS, 0.63 V, 100 C and at FF, with 5% OCV and 33 ps (setup)
+(records in `runs/`). Revision B1's runs 35, 40 and 41 were made on
+release 1.3's revision B top. Timing is sign-off's, at SS, 0.63 V, 100 C and at FF, with 5% OCV and 33 ps (setup)
 and 8 ps (hold) of uncertainty.
 
 | Target | Specification | Revision A | Revision B | Revision B1, release 1.3 |
@@ -242,7 +181,7 @@ docutils. The build folder `build/` may be a link to a cache folder.
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `models/` | RTL of the three levels (revision A, frozen) and the SRAM model |
+| `rtl/`, `models/` | revision A's RTL of the three levels, last changed at commit bc6865a (specification section 10.3), and the SRAM model |
 | `eco/revb/`, `eco/revb1/` | revision B's RTL and bench patches; revision B1's patches and metal edits |
 | `views/` | committed hand-off views of both revisions (generated) |
 | `tb/`, `tests/` | top-level testbench, reference model, scan and reset benches, project tests |
